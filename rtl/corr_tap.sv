@@ -1,0 +1,66 @@
+// One correlator tap: takes rotation k of each lane, adds the two lanes and
+// accumulates into 20-bit I and Q, loading instead of adding on the first
+// pair. Rotation k is built from the four broadcast products of the lane. I is
+// product k mod 4, negated for k >= 4. Q is product (k + 2) mod 4, negated
+// when bits 2 and 1 of k differ. Each negation is an inversion here plus a
+// carry into the accumulate adder.
+module corr_tap (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        accumulate,
+  input  logic        first,
+  input  logic [2:0]  select0,
+  input  logic [2:0]  select1,
+  input  logic [39:0] products0,
+  input  logic [39:0] products1,
+  output logic [19:0] sum_i,
+  output logic [19:0] sum_q
+);
+
+  logic        tap_clk;
+  logic [2:0]  select [2];
+  logic [39:0] products [2];
+  logic [9:0]  term_i [2];
+  logic [9:0]  term_q [2];
+  logic [1:0]  negate_i;
+  logic [1:0]  negate_q;
+  logic [10:0] lane_sum_i;
+  logic [10:0] lane_sum_q;
+  logic [19:0] base_i;
+  logic [19:0] base_q;
+
+  assign select[0] = select0;
+  assign select[1] = select1;
+  assign products[0] = products0;
+  assign products[1] = products1;
+
+  // Rotation terms, inverted where negated
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      negate_i[lane] = select[lane][2];
+      negate_q[lane] = select[lane][2] ^ select[lane][1];
+      term_i[lane] = products[lane][10*select[lane][1:0] +: 10] ^ {10{negate_i[lane]}};
+      term_q[lane] = products[lane][10*{~select[lane][1], select[lane][0]} +: 10] ^ {10{negate_q[lane]}};
+    end
+  end
+
+  // Lane sum, then accumulate with load
+  assign lane_sum_i = {term_i[0][9], term_i[0]} + {term_i[1][9], term_i[1]} + 11'(negate_i[0]);
+  assign lane_sum_q = {term_q[0][9], term_q[0]} + {term_q[1][9], term_q[1]} + 11'(negate_q[0]);
+  assign base_i = first ? 20'd0 : sum_i;
+  assign base_q = first ? 20'd0 : sum_q;
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (accumulate || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    sum_i <= base_i + {{9{lane_sum_i[10]}}, lane_sum_i} + 20'(negate_i[1]);
+    sum_q <= base_q + {{9{lane_sum_q[10]}}, lane_sum_q} + 20'(negate_q[1]);
+  end
+
+endmodule

@@ -1,0 +1,100 @@
+// Rotation products of the wiped sample pair. The eight rotations on the
+// points (7,0) and (5,5) and their multiples of 90 degrees use only four
+// magnitudes a lane, 7I, 5(I+Q), 7Q and 5(Q-I), so we register and broadcast
+// those four and leave the choice and the sign to each tap. The products are
+// held in two copies of the broadcast register, one for each half of the tap
+// array, and the burst flags travel with them as the tap controls.
+module rotator (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         wiped_valid,
+  input  logic         wiped_first,
+  input  logic         wiped_last,
+  input  logic [5:0]   wiped_i0,
+  input  logic [5:0]   wiped_q0,
+  input  logic [5:0]   wiped_i1,
+  input  logic [5:0]   wiped_q1,
+  output logic         accumulate_valid,
+  output logic         accumulate_first,
+  output logic         accumulate_last,
+  output logic [159:0] broadcast
+);
+
+  localparam int COPIES = 2;
+
+  logic              unit_rst_n;
+  logic              product_clk;
+  logic              product_valid;
+  logic              product_first;
+  logic              product_last;
+  logic signed [5:0] wiped_i [2];
+  logic signed [5:0] wiped_q [2];
+  logic [79:0]       products;
+
+  // Local reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // Burst flags
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      accumulate_valid <= 1'b0;
+      accumulate_first <= 1'b0;
+      accumulate_last <= 1'b0;
+    end else begin
+      product_valid <= wiped_valid;
+      product_first <= wiped_first;
+      product_last <= wiped_last;
+      accumulate_valid <= product_valid;
+      accumulate_first <= product_first;
+      accumulate_last <= product_last;
+    end
+  end
+
+  // Products of lane l at 40l: 7I, 5(I+Q), 7Q, 5(Q-I) from the low end
+  assign wiped_i[0] = wiped_i0;
+  assign wiped_q[0] = wiped_q0;
+  assign wiped_i[1] = wiped_i1;
+  assign wiped_q[1] = wiped_q1;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (wiped_valid || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      products[40*lane +: 10] <= 10'(wiped_i[lane]) * 10'sd7;
+      products[40*lane + 10 +: 10] <= (10'(wiped_i[lane]) + 10'(wiped_q[lane])) * 10'sd5;
+      products[40*lane + 20 +: 10] <= 10'(wiped_q[lane]) * 10'sd7;
+      products[40*lane + 30 +: 10] <= (10'(wiped_q[lane]) - 10'(wiped_i[lane])) * 10'sd5;
+    end
+  end
+
+  // Broadcast copies
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic        broadcast_clk;
+    logic [79:0] copy_register;
+
+    clock_gate u_broadcast_gate (
+      .clk         (clk),
+      .enable      (product_valid || !unit_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (broadcast_clk)
+    );
+
+    always_ff @(posedge broadcast_clk) begin
+      copy_register <= products;
+    end
+
+    assign broadcast[80*copy +: 80] = copy_register;
+  end
+
+endmodule

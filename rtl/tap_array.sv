@@ -1,0 +1,99 @@
+// Fine taps and sideband correlators with their rotation select line. The
+// select line holds the fine rotation index of every delay line entry and
+// shifts by two entries a pair, and before a burst it is loaded from the channel's
+// stored history. Fine tap j takes entry j for lane 1 and entry j+1 for lane 0.
+// The four sideband taps take their own indices, loaded a pair at a time.
+module tap_array #(
+  parameter int FINE_TAPS = 56
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic [159:0]                  broadcast,
+  input  logic                          accumulate_valid,
+  input  logic                          accumulate_first,
+  input  logic                          index_valid,
+  input  logic [5:0]                    line_index,
+  input  logic [23:0]                   sideband_index,
+  input  logic                          history_load_low,
+  input  logic                          history_load_high,
+  input  logic [FINE_TAPS*3-1:0]        history_index,
+  output logic [(FINE_TAPS+4)*40-1:0]   burst_sums
+);
+
+  localparam int TAPS = FINE_TAPS + 4;
+
+  logic       unit_rst_n;
+  logic       select_clk;
+  logic [2:0] select_line [FINE_TAPS+1];
+  logic [2:0] sideband_select [8];
+
+  // Local reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // Select line
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (index_valid || history_load_low || history_load_high || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (history_load_low) begin
+      for (int e = 0; e < 16; e++) begin
+        select_line[e] <= history_index[3*e +: 3];
+      end
+    end
+
+    if (history_load_high) begin
+      for (int e = 16; e < FINE_TAPS; e++) begin
+        select_line[e] <= history_index[3*e +: 3];
+      end
+    end
+
+    if (index_valid) begin
+      select_line[0] <= line_index[2:0];
+      select_line[1] <= line_index[5:3];
+      for (int e = 2; e <= FINE_TAPS; e++) begin
+        select_line[e] <= select_line[e-2];
+      end
+      for (int s = 0; s < 8; s++) begin
+        sideband_select[s] <= sideband_index[3*s +: 3];
+      end
+    end
+  end
+
+  // Taps, first half on broadcast copy 0
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+    localparam int COPY = (tap < TAPS / 2) ? 0 : 1;
+
+    logic [2:0] select0;
+    logic [2:0] select1;
+
+    if (tap < FINE_TAPS) begin : g_fine
+      assign select0 = select_line[tap+1];
+      assign select1 = select_line[tap];
+    end else begin : g_sideband
+      assign select0 = sideband_select[2*(tap-FINE_TAPS)];
+      assign select1 = sideband_select[2*(tap-FINE_TAPS)+1];
+    end
+
+    corr_tap u_tap (
+      .clk        (clk),
+      .rst_n      (unit_rst_n),
+      .scan_en    (scan_en),
+      .accumulate (accumulate_valid),
+      .first      (accumulate_first),
+      .select0    (select0),
+      .select1    (select1),
+      .products0  (broadcast[80*COPY +: 40]),
+      .products1  (broadcast[80*COPY + 40 +: 40]),
+      .sum_i      (burst_sums[40*tap + 20 +: 20]),
+      .sum_q      (burst_sums[40*tap +: 20])
+    );
+  end
+
+endmodule
