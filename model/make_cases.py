@@ -307,7 +307,7 @@ def main():
                                      os.pardir, "tests", "cases")
     parser = argparse.ArgumentParser(description="Write the testcases.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--fine-taps", type=int, default=56)
+    parser.add_argument("--fine-taps", type=int, default=40)
     parser.add_argument("--directory", default=os.path.normpath(default_directory))
     arguments = parser.parse_args()
 

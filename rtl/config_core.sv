@@ -7,7 +7,7 @@
 // the posted state access and the interrupt clear, sends its status word to the ring over and
 // over, and holds core_alive low after a reset until the ring has acknowledged it.
 module config_core #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -6,7 +6,7 @@
 // the interrupt clear use the same scheme, the core sends its status word back the same way,
 // and a core_alive level with a reset acknowledge tells the ring when the core was reset.
 module config_shadow #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,

@@ -4,7 +4,7 @@
 // valid and ready, followed by the phase snapshot after the last burst of an
 // epoch. A new capture must not arrive before the previous burst has drained.
 module drain_buffer #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

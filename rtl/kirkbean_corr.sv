@@ -1,6 +1,6 @@
 // Kirkbean-CORR: Galileo E5 AltBOC pilot correlator, 16 channels
 module kirkbean_corr #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   // core clock and reset
   input  logic         clk,

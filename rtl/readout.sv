@@ -6,7 +6,7 @@
 // shape beat. Beats are issued against a credit of two, the capacity of the
 // stream buffer, because bank reads cannot be held back once issued.
 module readout #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -7,7 +7,7 @@
 // chip registers step from registered carries, and it holds at the last pair
 // so that the stored state is the one after sample 255.
 module replica_gen #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -4,7 +4,7 @@
 // lobe, and accumulate the weighted sum and the plain sum of powers. Words
 // must arrive at least two cycles apart, as the readout issues them.
 module shape_unit #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

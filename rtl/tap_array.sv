@@ -4,7 +4,7 @@
 // stored history. Fine tap j takes entry j for lane 1 and entry j+1 for lane 0.
 // The four sideband taps take their own indices, loaded a pair at a time.
 module tap_array #(
-  parameter int FINE_TAPS = 56
+  parameter int FINE_TAPS = 40
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
