@@ -26,24 +26,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9775, "target_ns": 0.9775},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9775,
+      "target_ns": 0.9775
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kirkbean_corr_tb",
-    "files": ["tb/kirkbean_corr_tb_pkg.sv", "tb/kirkbean_corr_tb.sv"],
+    "files": [
+      "tb/kirkbean_corr_tb_pkg.sv",
+      "tb/kirkbean_corr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=four", "+test=core_reset", "+test=ring_reset", "+test=config"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=four",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=config",
+      "+test=drop",
+      "+test=overrun",
+      "+test=irq",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/kirkbean_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/kirkbean_corr.sdc"]},
-  "goal": {"figure": "bench_max_burst_cycles", "claimed": 137},
-  "lineage": {"kind": "own", "documents": ["Galileo OS SIS ICD", "Analysis of Galileo E1 OS unbiased BOC/CBOC tracking techniques for mass market applications"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kirkbean_corr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_burst_cycles",
+    "claimed": 137
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Galileo OS SIS ICD",
+      "Analysis of Galileo E1 OS unbiased BOC/CBOC tracking techniques for mass market applications"
+    ]
+  }
 }

@@ -139,16 +139,33 @@ module config_core #(
   end
 
   // Commit handshake
+  // The acknowledge waits until a status word loaded after the copy has been taken by the
+  // ring, so EPOCH_STATUS already shows this commit's start epoch when commit_done is set.
   logic commit_apply;
+  logic commit_taken;
+  logic commit_status_loaded;
+  logic commit_applied;
+  logic status_load;
 
-  assign commit_apply = core_alive && commit_request_sync && !commit_acknowledge;
+  assign commit_apply = core_alive && commit_request_sync && !commit_acknowledge && !commit_taken;
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
-      commit_acknowledge <= 1'b0;
+      commit_acknowledge   <= 1'b0;
+      commit_taken         <= 1'b0;
+      commit_status_loaded <= 1'b0;
     end else if (commit_apply) begin
-      commit_acknowledge <= 1'b1;
-    end else if (!commit_request_sync) begin
+      commit_taken <= 1'b1;
+    end else if (commit_taken && !commit_request_sync) begin
+      commit_taken         <= 1'b0;
+      commit_status_loaded <= 1'b0;
+    end else if (commit_status_loaded && status_acknowledge_sync) begin
+      commit_acknowledge   <= 1'b1;
+      commit_taken         <= 1'b0;
+      commit_status_loaded <= 1'b0;
+    end else if (commit_taken && !commit_applied && status_load) begin
+      commit_status_loaded <= 1'b1;
+    end else if (!commit_request_sync && !commit_taken) begin
       commit_acknowledge <= 1'b0;
     end
   end
@@ -190,7 +207,6 @@ module config_core #(
   // Start epoch of the last commit
   // Taken in the cycle after the copy, the first in which the sequencer can use the new
   // enables. An epoch running then keeps its channels, so the new ones start with the next.
-  logic        commit_applied;
   logic [15:0] start_epoch;
 
   always_ff @(posedge clk) begin
@@ -336,7 +352,6 @@ module config_core #(
   // Status word
   // The word is loaded when both request and acknowledge are low and held until the ring has
   // acknowledged it.
-  logic status_load;
   logic status_clk;
 
   assign status_load = !status_request && !status_acknowledge_sync;

@@ -377,8 +377,12 @@ module config_shadow #(
         access_address <= register_write_data[5:0];
       end
 
-      if (is_access_data) begin
-        access_data[32 * data_index +: 32] <= register_write_data;
+      // Constant slices: a part-select with a variable base on the left lost the upper
+      // words in Yosys's reading of this block.
+      for (int word = 0; word < 8; word++) begin
+        if (is_access_data && data_index == 3'(word)) begin
+          access_data[32 * word +: 32] <= register_write_data;
+        end
       end
     end
   end
