@@ -1,0 +1,199 @@
+=============
+Design review
+=============
+
+The design was reviewed twice against the requirements, by reviewers who
+worked concrete cases through it. R1 to R12 come from the first review and R13
+to R17 from the second. R18 records the change to the rotation broadcast made
+with the RTL, which alters the architecture. Every finding below has a fix in
+the specification, except R12, which narrows a range instead. Tests are runs
+of the top-level testbench (workload, idle, four, core_reset, ring_reset,
+config, drop, overrun, irq, registers), the reference model's self-check or
+steps of the flow. The status column is filled in from the bench and flow
+results. Every testbench run passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 27 17 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - A 400-block epoch (102,400 samples) does not line up with the
+       102,300-sample primary code, and E5a-Q and E5b-Q carry different
+       secondary codes. Left to firmware, the prompt peak vanishes in about
+       half of all epochs.
+     - The generator applies both secondary codes (word 4c+3, index in word
+       4c+1). The fourth state read makes the switch 10 and the burst 137
+       cycles.
+     - workload: primary wrap and secondary chip change inside a burst and an
+       epoch, codes differing between E5a-Q and E5b-Q
+     - passed (bench, RTL)
+   * - R2
+     - high
+     - Gates enabled by one sequencer flag starve the drain capture and the
+       generator load, or stop the drain, swap and readout after the last
+       burst, so a header-only packet never leaves. Ungated boundary, totals
+       and configuration registers put idle at about 16% and four channels at
+       37%.
+     - Each gate uses its own unit's busy term, and those registers are gated
+       too. Idle is budgeted at 10%, because the 35% limit binds it to 13%.
+     - idle (header-only packets), workload (last block of an epoch), power
+       script (idle and four-channel results, idle by unit)
+     - idle and workload passed (bench, RTL). Open: the power script has not
+       been run.
+   * - R3
+     - high
+     - A gate that closes before the reset leaves ``axis_tvalid``, the skid
+       buffer and ``epoch_irq`` at old values, and at power-up a gate with
+       enable 0 leaves them unknown.
+     - Gate enables are ORed with the unit reset. Control and handshake
+       registers are ungated.
+     - core_reset: ``rst_n`` mid-packet with ``axis_tready`` low, transfer in
+       the first cycle after, and the four-state run
+     - core_reset passed (bench, RTL). Open: the four-state run is still to
+       be done.
+   * - R4
+     - high
+     - Without a frame marker, a reset between a header and its data makes the
+       data word look like a header, and later data words are taken as writes
+       in this node and every node downstream.
+     - ``ring_in_first`` and ``ring_out_first``. Outside a frame a node
+       forwards nothing until the next header.
+     - ring_reset: reset between header and data of a passing frame, frame in
+       the first cycle after
+     - passed (bench, RTL)
+   * - R5
+     - high
+     - ``rst_n`` alone cuts a packet without ``axis_tlast``, the DMA joins it
+       to the next one, and nothing on the ring side records the reset.
+     - Header sync code, beat count and configuration number. Sticky
+       core_reset_seen, commit_done cleared, pending access ended with an
+       error. The DMA's stream reset should follow ``rst_n``.
+     - core_reset: ``rst_n`` mid-packet, STATUS checked, next header whole
+     - passed (bench, RTL)
+   * - R6
+     - medium
+     - After a ring reset a latched disable fires after firmware has already
+       re-enabled a channel, which stays disabled while the shadow reads
+       enabled.
+     - No separate disable path. The ring node commits its default shadow
+       through the normal handshake and reports busy until it completes.
+     - ring_reset: reset mid-block, immediate recommit, channel stays enabled
+       and is reported
+     - passed (bench, RTL)
+   * - R7
+     - medium
+     - The drain handed over a word per cycle, but a single-port bank needs a
+       read and a write per word, so half the totals were lost.
+     - One word every two cycles under valid and ready, done by about t0+53
+       at F = 40.
+     - workload: totals against the model
+     - passed (bench, RTL)
+   * - R8
+     - medium
+     - The buffers swapped while the totals unit still had writes in flight,
+       so the readout streamed totals from two epochs before.
+     - The swap waits until the totals write pipeline is empty.
+     - four (channels 0 to 3, one bank) and workload (channels 8 to 15), over
+       several epochs
+     - passed (bench, RTL)
+   * - R9
+     - medium
+     - A commit of weights or shift lands in the middle of a packet (385
+       beats at F = 40), so its channels are weighted with different lobes.
+     - Epoch settings change only at an epoch start, and the header carries
+       the configuration number.
+     - config: new weights committed during a packet
+     - passed (bench, RTL)
+   * - R10
+     - medium
+     - Four 84 um banks cannot stack in a 158 um core and do not fit the east
+       third (74 um) with channels for 534 facing pins.
+     - East region of 85 to 90 um with two facing pairs of banks (MY, 9 um
+       channel, R0) on the south edge.
+     - floorplan script and floorplan check, and global placement without
+       overflow in the bank channels
+     - open: floorplan check and placement pending
+   * - R11
+     - minor
+     - The switch figure counted the idle cycles between bursts, one fewer
+       than the requirement counts, so a 13-cycle switch would have passed.
+     - The figure is t1 - t0.
+     - workload: switch figure against 12
+     - passed (bench, RTL): switch 10, burst 137
+   * - R12
+     - medium
+     - 59 or 60 fine taps need 33 words per channel against 32.
+     - None. F is even and at most 58, because a channel's 32 words hold the
+       taps and the snapshot, and the specification says so.
+     - trial synthesis at F = 56 and F = 40
+     - passed (trial synthesis at both values)
+   * - R13
+     - high
+     - The code-only sidebands used the code sign alone, against a signal
+       whose subcarrier turns every few samples, so they integrate to almost
+       nothing.
+     - Each sideband index is the code sign of its early or late sample plus
+       the centre's subcarrier octant, in opposite directions for E5a and E5b.
+     - model self-check of the sideband correlation, and workload: sideband
+       totals against the model at a non-zero spacing
+     - passed (model self-check, and bench on RTL)
+   * - R14
+     - medium
+     - A commit during an epoch, or while a stalled last packet is in flight
+       with every channel disabled, applies new weights, shift or
+       configuration number to the previous epoch's totals.
+     - The readout takes its own copy of the ended epoch's settings at the
+       swap and holds it until the packet is complete.
+     - config: commit during an epoch, and commit while a stalled packet waits
+       with every channel disabled
+     - passed (bench, RTL)
+   * - R15
+     - medium
+     - Firmware cannot tell at which block a newly enabled channel starts, so
+       its first totals cannot be interpreted.
+     - New enables start at the first block of the next epoch. The current
+       epoch number and the start epoch are readable.
+     - config: enable mid-epoch (scheduled start), start epoch read from
+       EPOCH_STATUS and checked against the first packet that reports the
+       channel
+     - passed (bench, RTL)
+   * - R16
+     - high
+     - A backward code step across a chip boundary moves the replica forward
+       by most of a chip, because the LFSRs cannot step back.
+     - Signed code step below half a chip, and a borrow flag in word 4c+1 that
+       cancels the next carry.
+     - drop and workload: forward and backward steps, including a borrow and
+       a carry, against the model
+     - passed (bench, RTL)
+   * - R17
+     - medium
+     - A commit pending across a core reset restarts channels on state that
+       the reset may have cut.
+     - The core reset cancels the commit with commit_error, and commits are
+       refused until the ring has seen the core out of reset.
+     - core_reset: commit pending at the reset, refused commit, recommit
+     - passed (bench, RTL)
+   * - R18
+     - medium
+     - The rotator sends eight rotations with 10-bit I and Q for each of the
+       two lanes, 320 wires that fan out to every tap across the tap array,
+       under the third of M7 that is reserved for the top. These are the
+       worst nets of the block.
+     - Every rotation takes its I and Q from four products of the lane, 7I,
+       5(I+Q), 7Q and 5(Q-I), with a sign. The rotator broadcasts these
+       products (80 bits for both lanes) in two copies, each feeding half of
+       the tap array, and each tap selects its products and applies the
+       sign. The result is bit-exact with the eight-rotation
+       definition, and a trial synthesis at F = 56 took the tap array from
+       50,300 to 33,700 cells.
+     - workload: totals bit-exact against the model, and placement
+       congestion over the tap array
+     - workload passed (bench, RTL). Open: placement not yet run.
