@@ -76,8 +76,6 @@ module config_core #(
   output logic                   irq_clear
 );
 
-  localparam logic [15:0] DEFAULT_BLOCKS = 16'd400;
-
   // Local reset
   logic local_reset_n;
 
@@ -188,20 +186,21 @@ module config_core #(
 
   always_ff @(posedge committed_clk) begin
     if (!local_reset_n) begin
-      cfg_enable              <= '0;
-      cfg_run                 <= 1'b0;
-      committed_blocks        <= DEFAULT_BLOCKS;
-      committed_shift         <= '0;
-      committed_config_number <= '0;
-      committed_weights       <= '0;
+      cfg_enable <= '0;
+      cfg_run    <= 1'b0;
     end else begin
-      cfg_enable              <= shadow_enable;
-      cfg_run                 <= shadow_run;
-      committed_blocks        <= shadow_blocks;
-      committed_shift         <= shadow_shift;
-      committed_config_number <= shadow_config_number;
-      committed_weights       <= shadow_weights;
+      cfg_enable <= shadow_enable;
+      cfg_run    <= shadow_run;
     end
+  end
+
+  // The epoch settings have no reset. Run is 0 after a reset, so a commit always writes them
+  // before an epoch can use them.
+  always_ff @(posedge committed_clk) begin
+    committed_blocks        <= shadow_blocks;
+    committed_shift         <= shadow_shift;
+    committed_config_number <= shadow_config_number;
+    committed_weights       <= shadow_weights;
   end
 
   // Start epoch of the last commit
@@ -253,17 +252,10 @@ module config_core #(
   );
 
   always_ff @(posedge epoch_clk) begin
-    if (!local_reset_n) begin
-      epoch_blocks        <= DEFAULT_BLOCKS;
-      epoch_shift         <= '0;
-      epoch_config_number <= '0;
-      epoch_weights       <= '0;
-    end else begin
-      epoch_blocks        <= committed_blocks;
-      epoch_shift         <= committed_shift;
-      epoch_config_number <= committed_config_number;
-      epoch_weights       <= committed_weights;
-    end
+    epoch_blocks        <= committed_blocks;
+    epoch_shift         <= committed_shift;
+    epoch_config_number <= committed_config_number;
+    epoch_weights       <= committed_weights;
   end
 
   // Readout copy
@@ -277,15 +269,9 @@ module config_core #(
   );
 
   always_ff @(posedge readout_clk) begin
-    if (!local_reset_n) begin
-      ro_weights       <= '0;
-      ro_shift         <= '0;
-      ro_config_number <= '0;
-    end else begin
-      ro_weights       <= epoch_weights;
-      ro_shift         <= epoch_shift;
-      ro_config_number <= epoch_config_number;
-    end
+    ro_weights       <= epoch_weights;
+    ro_shift         <= epoch_shift;
+    ro_config_number <= epoch_config_number;
   end
 
   // Interrupt clear
@@ -338,15 +324,9 @@ module config_core #(
   );
 
   always_ff @(posedge access_clk) begin
-    if (!local_reset_n) begin
-      acc_write <= 1'b0;
-      acc_addr  <= '0;
-      acc_wdata <= '0;
-    end else begin
-      acc_write <= access_write;
-      acc_addr  <= access_address;
-      acc_wdata <= access_data;
-    end
+    acc_write <= access_write;
+    acc_addr  <= access_address;
+    acc_wdata <= access_data;
   end
 
   // Status word
@@ -374,21 +354,12 @@ module config_core #(
   );
 
   always_ff @(posedge status_clk) begin
-    if (!local_reset_n) begin
-      status_epoch_count   <= '0;
-      status_start_epoch   <= '0;
-      status_irq           <= 1'b0;
-      status_overrun_total <= '0;
-      status_drop_total    <= '0;
-      status_timing        <= '0;
-    end else begin
-      status_epoch_count   <= epoch_count;
-      status_start_epoch   <= start_epoch;
-      status_irq           <= irq_level;
-      status_overrun_total <= overrun_total;
-      status_drop_total    <= drop_total;
-      status_timing        <= timing_figures;
-    end
+    status_epoch_count   <= epoch_count;
+    status_start_epoch   <= start_epoch;
+    status_irq           <= irq_level;
+    status_overrun_total <= overrun_total;
+    status_drop_total    <= drop_total;
+    status_timing        <= timing_figures;
   end
 
 endmodule

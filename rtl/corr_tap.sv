@@ -2,12 +2,14 @@
 // accumulates into 20-bit I and Q, loading instead of adding on the first
 // pair. Rotation k is built from the four broadcast products of the lane. I is
 // product k mod 4, negated for k >= 4. Q is product (k + 2) mod 4, negated
-// when bits 2 and 1 of k differ. Each negation is an inversion here plus a
-// carry into the accumulate adder.
+// when bits 2 and 1 of k differ. Each negation is an inversion plus a carry
+// into the lane adder. The lane sum is registered, so the accumulate stage
+// that follows a cycle later holds only the 20-bit add.
 module corr_tap (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        lane_valid,
   input  logic        accumulate,
   input  logic        first,
   input  logic [2:0]  select0,
@@ -18,6 +20,7 @@ module corr_tap (
   output logic [19:0] sum_q
 );
 
+  logic        lane_clk;
   logic        tap_clk;
   logic [2:0]  select [2];
   logic [39:0] products [2];
@@ -25,6 +28,8 @@ module corr_tap (
   logic [9:0]  term_q [2];
   logic [1:0]  negate_i;
   logic [1:0]  negate_q;
+  logic [10:0] lane_total_i;
+  logic [10:0] lane_total_q;
   logic [10:0] lane_sum_i;
   logic [10:0] lane_sum_q;
   logic [19:0] base_i;
@@ -45,9 +50,23 @@ module corr_tap (
     end
   end
 
-  // Lane sum, then accumulate with load
-  assign lane_sum_i = {term_i[0][9], term_i[0]} + {term_i[1][9], term_i[1]} + 11'(negate_i[0]);
-  assign lane_sum_q = {term_q[0][9], term_q[0]} + {term_q[1][9], term_q[1]} + 11'(negate_q[0]);
+  // Lane sum
+  assign lane_total_i = {term_i[0][9], term_i[0]} + {term_i[1][9], term_i[1]} + 11'(negate_i[0]) + 11'(negate_i[1]);
+  assign lane_total_q = {term_q[0][9], term_q[0]} + {term_q[1][9], term_q[1]} + 11'(negate_q[0]) + 11'(negate_q[1]);
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_sum_i <= lane_total_i;
+    lane_sum_q <= lane_total_q;
+  end
+
+  // Accumulate with load
   assign base_i = first ? 20'd0 : sum_i;
   assign base_q = first ? 20'd0 : sum_q;
 
@@ -59,8 +78,8 @@ module corr_tap (
   );
 
   always_ff @(posedge tap_clk) begin
-    sum_i <= base_i + {{9{lane_sum_i[10]}}, lane_sum_i} + 20'(negate_i[1]);
-    sum_q <= base_q + {{9{lane_sum_q[10]}}, lane_sum_q} + 20'(negate_q[1]);
+    sum_i <= base_i + {{9{lane_sum_i[10]}}, lane_sum_i};
+    sum_q <= base_q + {{9{lane_sum_q[10]}}, lane_sum_q};
   end
 
 endmodule

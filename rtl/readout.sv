@@ -63,6 +63,7 @@ module readout #(
   logic              drop_epoch;
   logic [15:0]       pending_mask;
   logic [15:0]       pending_number;
+  logic [4:0]        pending_channels;
   logic [15:0]       report_mask;
   logic [15:0]       report_number;
   logic [15:0]       report_beats;
@@ -92,7 +93,7 @@ module readout #(
   logic [2:0]        pipe_fine;
   logic [2:0]        pipe_first_word;
   logic [2:0]        pipe_last_fine;
-  logic [2:0][1:0]   pipe_bank;
+  logic [2:0][3:0]   pipe_bank;
   logic [2:0][3:0]   pipe_channel;
   logic [3:0][127:0] bank_words;
   logic [127:0]      header_beat;
@@ -136,10 +137,19 @@ module readout #(
     end
   end
 
+  // Ended epoch and its channel count
+  always_comb begin
+    reported_channels = '0;
+    for (int index = 0; index < 16; index++) begin
+      reported_channels = reported_channels + 5'(epoch_mask[index]);
+    end
+  end
+
   always_ff @(posedge readout_clk) begin
     if (epoch_end) begin
       pending_mask <= epoch_mask;
       pending_number <= epoch_number;
+      pending_channels <= reported_channels;
     end
   end
 
@@ -183,18 +193,11 @@ module readout #(
   end
 
   // Packet fields
-  always_comb begin
-    reported_channels = '0;
-    for (int index = 0; index < 16; index++) begin
-      reported_channels = reported_channels + 5'(pending_mask[index]);
-    end
-  end
-
   always_ff @(posedge readout_clk) begin
     if (start_packet) begin
       report_mask <= pending_mask;
       report_number <= pending_number;
-      report_beats <= 16'd1 + 16'(reported_channels) * 16'(TOTALS_WORDS + 2);
+      report_beats <= 16'd1 + 16'(pending_channels) * 16'(TOTALS_WORDS + 2);
     end
     if (issue_header) begin
       header_overrun <= overrun_count;
@@ -316,7 +319,7 @@ module readout #(
     pipe_fine <= {pipe_fine[1:0], issue_word && word < 5'(FINE_WORDS)};
     pipe_first_word <= {pipe_first_word[1:0], word == '0};
     pipe_last_fine <= {pipe_last_fine[1:0], word == 5'(FINE_WORDS - 1)};
-    pipe_bank <= {pipe_bank[1:0], {!write_buffer, channel[3]}};
+    pipe_bank <= {pipe_bank[1:0], fetch_enable};
     pipe_channel <= {pipe_channel[1:0], channel};
   end
 
@@ -326,8 +329,19 @@ module readout #(
                         report_mask, report_beats, report_number, SYNC_CODE};
   assign shape_beat = {60'd0, pipe_channel[2], shape_total, shape_metric};
 
-  assign word_data = bank_words[pipe_bank[2]];
-  assign stream_data = pipe_header[2] ? header_beat : pipe_shape[2] ? shape_beat : word_data;
+  // The bank of a totals beat travels as a one-hot select, and header and shape
+  // beats have none, so the beat is an OR of gated sources with no decode in
+  // front of the wide select nets.
+  always_comb begin
+    word_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (pipe_bank[2][bank]) begin
+        word_data = word_data | bank_words[bank];
+      end
+    end
+  end
+
+  assign stream_data = word_data | (pipe_header[2] ? header_beat : 128'd0) | (pipe_shape[2] ? shape_beat : 128'd0);
 
   assign stream_valid = pipe_valid[2];
   assign stream_last = pipe_last[2];

@@ -3,7 +3,7 @@
 // line. The channel is loaded from its four state words in four cycles, then
 // produces two samples a cycle: the carrier phase index for the wipe-off and a
 // replica entry per sample, from which the fine and sideband rotation indices
-// are derived two cycles later. The code phase runs one pair ahead so that the
+// are derived three cycles later. The code phase runs one pair ahead so that the
 // chip registers step from registered carries, and it holds at the last pair
 // so that the stored state is the one after sample 255.
 module replica_gen #(
@@ -71,6 +71,7 @@ module replica_gen #(
   logic                 output_clk;
   logic                 stage_a_clk;
   logic                 stage_b_clk;
+  logic                 stage_c_clk;
 
   // Channel constants from word 4c
   logic [31:0]          carrier_rate;
@@ -143,12 +144,15 @@ module replica_gen #(
   // Index pipeline
   logic                 line_valid;
   logic                 stage_b_valid;
+  logic                 stage_c_valid;
   logic [5:0]           new_index;
   logic [1:0]           early_a;
   logic [1:0]           late_a;
   logic [1:0]           early_b;
   logic [1:0]           late_b;
   logic [2:0]           centre_octant [2];
+  logic [5:0]           rotation_line;
+  logic [23:0]          rotation_sideband;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -393,11 +397,13 @@ module replica_gen #(
     if (!unit_rst_n) begin
       line_valid <= 1'b0;
       stage_b_valid <= 1'b0;
+      stage_c_valid <= 1'b0;
       index_valid <= 1'b0;
     end else begin
       line_valid <= pair_valid;
       stage_b_valid <= line_valid;
-      index_valid <= stage_b_valid;
+      stage_c_valid <= stage_b_valid;
+      index_valid <= stage_c_valid;
     end
   end
 
@@ -431,13 +437,26 @@ module replica_gen #(
   );
 
   always_ff @(posedge stage_b_clk) begin
-    line_index <= new_index;
+    rotation_line <= new_index;
     for (int lane = 0; lane < 2; lane++) begin
-      sideband_index[3*lane +: 3] <= 3'd2 + {early_a[lane], 2'b00} - centre_octant[lane];
-      sideband_index[3*(2+lane) +: 3] <= 3'd2 + {late_a[lane], 2'b00} - centre_octant[lane];
-      sideband_index[3*(4+lane) +: 3] <= 3'd2 + {early_b[lane], 2'b00} + centre_octant[lane];
-      sideband_index[3*(6+lane) +: 3] <= 3'd2 + {late_b[lane], 2'b00} + centre_octant[lane];
+      rotation_sideband[3*lane +: 3] <= 3'd2 + {early_a[lane], 2'b00} - centre_octant[lane];
+      rotation_sideband[3*(2+lane) +: 3] <= 3'd2 + {late_a[lane], 2'b00} - centre_octant[lane];
+      rotation_sideband[3*(4+lane) +: 3] <= 3'd2 + {early_b[lane], 2'b00} + centre_octant[lane];
+      rotation_sideband[3*(6+lane) +: 3] <= 3'd2 + {late_b[lane], 2'b00} + centre_octant[lane];
     end
+  end
+
+  // The indices wait one more cycle here because the wipe-off takes two
+  clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (stage_c_valid || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk) begin
+    line_index <= rotation_line;
+    sideband_index <= rotation_sideband;
   end
 
   // Fine indices of a stored history, for the tap select line

@@ -3,7 +3,8 @@
 // magnitudes a lane, 7I, 5(I+Q), 7Q and 5(Q-I), so we register and broadcast
 // those four and leave the choice and the sign to each tap. The products are
 // held in two copies of the broadcast register, one for each half of the tap
-// array, and the burst flags travel with them as the tap controls.
+// array, and the burst flags follow them as the tap controls, one stage
+// behind the broadcast because each tap registers its lane sum first.
 module rotator (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,6 +29,9 @@ module rotator (
   logic              product_valid;
   logic              product_first;
   logic              product_last;
+  logic              broadcast_valid;
+  logic              broadcast_first;
+  logic              broadcast_last;
   logic signed [5:0] wiped_i [2];
   logic signed [5:0] wiped_q [2];
   logic [79:0]       products;
@@ -43,6 +47,9 @@ module rotator (
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
+      broadcast_valid <= 1'b0;
+      broadcast_first <= 1'b0;
+      broadcast_last <= 1'b0;
       accumulate_valid <= 1'b0;
       accumulate_first <= 1'b0;
       accumulate_last <= 1'b0;
@@ -50,9 +57,12 @@ module rotator (
       product_valid <= wiped_valid;
       product_first <= wiped_first;
       product_last <= wiped_last;
-      accumulate_valid <= product_valid;
-      accumulate_first <= product_first;
-      accumulate_last <= product_last;
+      broadcast_valid <= product_valid;
+      broadcast_first <= product_first;
+      broadcast_last <= product_last;
+      accumulate_valid <= broadcast_valid;
+      accumulate_first <= broadcast_first;
+      accumulate_last <= broadcast_last;
     end
   end
 

@@ -64,6 +64,7 @@ module sequencer (
   localparam logic [7:0] STEP_STORE = 8'd135;
   localparam logic [7:0] STEP_NEXT = 8'd136;
   localparam logic [7:0] STEP_TAIL = 8'd137;
+  // The epoch end comes one cycle after the drain captures the last burst (step 141)
   localparam logic [7:0] STEP_DONE = 8'd140;
 
   typedef enum logic [1:0] {

@@ -41,14 +41,19 @@ module shape_unit #(
   logic [5:0]                          stage1_tap;
   logic signed [15:0]                  stage1_i;
   logic signed [15:0]                  stage1_q;
-  logic [30:0]                         stage2_square_i;
-  logic [30:0]                         stage2_square_q;
+  logic [1:0][31:0]                    stage2_square_i;
+  logic [1:0][31:0]                    stage2_square_q;
   logic signed [7:0]                   stage2_weight;
   logic [15:0]                         stage3_power;
   logic signed [7:0]                   stage3_weight;
   logic [15:0]                         stage4_power;
-  logic signed [24:0]                  stage4_product;
+  logic [1:0][31:0]                    stage4_product;
+  logic [2:0][31:0]                    square_rows;
+  logic [1:0][31:0]                    square_words;
   logic [16:0]                         power_sum;
+  logic [31:0]                         metric_base;
+  logic [1:0][31:0]                    metric_words;
+  logic [31:0]                         total_base;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -128,22 +133,54 @@ module shape_unit #(
     stage1_q <= scaled_q;
   end
 
-  // Stage 2: squares and weight
-  // The squarer adds only the upper triangle of partial products, about half
-  // the cells of a multiplier. A negative value is squared as its ones'
-  // complement c, using (c + 1)^2 = c^2 + 2c + 1, so no negation sits in front.
-  function automatic logic [30:0] square(input logic signed [15:0] value);
-    logic [14:0] folded;
-    logic [31:0] sum;
+  // Stage 2: squares in carry-save form, and weight
+  // Products are summed as rows in a carry-save tree and leave it as a sum and
+  // a carry word, which the next stage adds.
+  function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                input logic [31:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [1:0][31:0] reduce(input logic [8:0][31:0] rows, input int count);
+    logic [8:0][31:0] level;
+    int               remaining;
+    int               groups;
+
+    level = rows;
+    remaining = count;
+    while (remaining > 2) begin
+      groups = remaining / 3;
+      for (int group = 0; group < groups; group++) begin
+        {level[2 * group + 1], level[2 * group]} = compress(level[3 * group], level[3 * group + 1], level[3 * group + 2]);
+      end
+      for (int row = 3 * groups; row < remaining; row++) begin
+        level[row - groups] = level[row];
+      end
+      remaining = remaining - groups;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // The squarer takes only the upper triangle of partial products. A negative
+  // value is squared as its ones' complement c, using (c + 1)^2 = c^2 + 2c + 1,
+  // so no negation sits in front. Row i covers bits 2i to i + 15, so rows i and
+  // i + 9 never overlap and share a word, as do row 8 and the correction row.
+  // That leaves nine rows and four adder levels.
+  function automatic logic [1:0][31:0] square(input logic signed [15:0] value);
+    logic [14:0]      folded;
+    logic [8:0][31:0] rows;
 
     folded = value[14:0] ^ {15{value[15]}};
-    sum = value[15] ? {16'd0, folded, 1'b1} : 32'd0;
-    for (int bit_index = 0; bit_index < 15; bit_index++) begin
-      if (folded[bit_index]) begin
-        sum = sum + ((32'd1 << (2 * bit_index)) | ((32'(folded) >> (bit_index + 1)) << (2 * bit_index + 2)));
+    rows = '0;
+    for (int row = 0; row < 15; row++) begin
+      if (folded[row]) begin
+        rows[row % 9] = rows[row % 9] | (32'd1 << (2 * row)) | ((32'(folded) >> (row + 1)) << (2 * row + 2));
       end
     end
-    return sum[30:0];
+    if (value[15]) begin
+      rows[8] = rows[8] | {16'd0, folded, 1'b1};
+    end
+    return reduce(rows, 9);
   endfunction
 
   assign weight_table = ro_weights;
@@ -155,31 +192,47 @@ module shape_unit #(
   end
 
   // Stage 3: tap power
-  assign power_sum = 17'(({1'b0, stage2_square_i} + {1'b0, stage2_square_q}) >> 15);
+  assign square_rows = {compress(stage2_square_i[0], stage2_square_i[1], stage2_square_q[0]),
+                        stage2_square_q[1]};
+  assign square_words = compress(square_rows[0], square_rows[1], square_rows[2]);
+  assign power_sum = 17'((square_words[0] + square_words[1]) >> 15);
 
   always_ff @(posedge shape_clk) begin
     stage3_power <= power_sum[16] ? 16'hFFFF : power_sum[15:0];
     stage3_weight <= stage2_weight;
   end
 
-  // Stage 4: weighted power
+  // Stage 4: weighted power in carry-save form
+  // The weight is signed, so its top bit weighs -128. That row is added as its
+  // ones' complement, and the +1 goes into the free bit 0 of row 1.
+  function automatic logic [1:0][31:0] weigh(input logic signed [7:0] weight, input logic [15:0] power);
+    logic [8:0][31:0] rows;
+
+    rows = '0;
+    for (int row = 0; row < 7; row++) begin
+      rows[row] = weight[row] ? 32'(power) << row : 32'd0;
+    end
+    rows[7] = weight[7] ? ~(32'(power) << 7) : 32'd0;
+    rows[1][0] = weight[7];
+    return reduce(rows, 8);
+  endfunction
+
   always_ff @(posedge shape_clk) begin
     stage4_power <= stage3_power;
-    stage4_product <= stage3_weight * $signed({1'b0, stage3_power});
+    stage4_product <= weigh(stage3_weight, stage3_power);
   end
 
   // Stage 5: sums over the channel
   // The sums stay valid until the next channel's first tap reaches this stage,
   // which is well after the readout has taken them for the shape beat.
+  assign metric_base = stage_first[4] ? 32'd0 : shape_metric;
+  assign metric_words = compress(metric_base, stage4_product[0], stage4_product[1]);
+  assign total_base = stage_first[4] ? 32'd0 : shape_total;
+
   always_ff @(posedge shape_clk) begin
     if (stage_valid[4]) begin
-      if (stage_first[4]) begin
-        shape_metric <= 32'(stage4_product);
-        shape_total <= {16'd0, stage4_power};
-      end else begin
-        shape_metric <= shape_metric + 32'(stage4_product);
-        shape_total <= shape_total + {16'd0, stage4_power};
-      end
+      shape_metric <= metric_words[0] + metric_words[1];
+      shape_total <= total_base + {16'd0, stage4_power};
     end
   end
 

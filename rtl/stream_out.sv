@@ -59,10 +59,13 @@ module stream_out (
       axis_tdata <= '0;
       axis_tlast <= 1'b0;
     end else if (output_free) begin
+      // Loaded without regard to stream_valid, which keeps that select out of
+      // the late data path. The beat only changes while tvalid is low or the
+      // previous beat is taken.
       if (skid_valid) begin
         axis_tdata <= skid_data;
         axis_tlast <= skid_last;
-      end else if (stream_valid) begin
+      end else begin
         axis_tdata <= stream_data;
         axis_tlast <= stream_last;
       end

@@ -1,8 +1,10 @@
 // Fine taps and sideband correlators with their rotation select line. The
 // select line holds the fine rotation index of every delay line entry and
 // shifts by two entries a pair, and before a burst it is loaded from the channel's
-// stored history. Fine tap j takes entry j for lane 1 and entry j+1 for lane 0.
-// The four sideband taps take their own indices, loaded a pair at a time.
+// stored history. Fine tap j takes entry j for lane 1 and entry j+1 for lane 0,
+// and the four sideband taps take their own indices, loaded a pair at a time.
+// Each tap registers its lane sum in the cycle after the select line shifts
+// and accumulates it in the cycle after that.
 module tap_array #(
   parameter int FINE_TAPS = 40
 ) (
@@ -24,6 +26,7 @@ module tap_array #(
   localparam int TAPS = FINE_TAPS + 4;
 
   logic       unit_rst_n;
+  logic       lane_valid;
   logic       select_clk;
   logic [2:0] select_line [FINE_TAPS+1];
   logic [2:0] sideband_select [8];
@@ -31,6 +34,15 @@ module tap_array #(
   // Local reset
   always_ff @(posedge clk) begin
     unit_rst_n <= rst_n;
+  end
+
+  // Lane sums follow the select line by one cycle
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= index_valid;
+    end
   end
 
   // Select line
@@ -85,6 +97,7 @@ module tap_array #(
       .clk        (clk),
       .rst_n      (unit_rst_n),
       .scan_en    (scan_en),
+      .lane_valid (lane_valid),
       .accumulate (accumulate_valid),
       .first      (accumulate_first),
       .select0    (select0),

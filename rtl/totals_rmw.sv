@@ -1,9 +1,11 @@
 // Read-add-write of the epoch totals.
 // Each drained word reads its bank, adds four 20-bit burst sums into the
-// 32-bit totals with saturation, and writes the result five cycles after the
-// read. Words are accepted only on every other cycle, so reads and writes
-// always fall on opposite cycles of the single bank port. The first burst of
-// an epoch and the phase snapshot skip the read and are written as they come.
+// 32-bit totals, and writes the result five cycles after the read. The add
+// has a stage of its own, and its 33-bit sums are saturated on the way to the
+// bank pin registers. Words are accepted only on every other cycle, so reads
+// and writes always fall on opposite cycles of the single bank port. The first
+// burst of an epoch and the phase snapshot skip the read and are written as
+// they come.
 module totals_rmw (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,7 +34,8 @@ module totals_rmw (
   logic [1:0]        accept_bank;
   logic              accept_add;
 
-  // Pipeline: read request at accept, read data in stage 3, add in stage 5
+  // Pipeline: read request at accept, read data in stage 3, add in stage 5,
+  // saturation and write in the cycle after
   logic [5:1]        stage_valid;
   logic [1:0]        stage1_bank;
   logic [1:0]        stage2_bank;
@@ -43,22 +46,21 @@ module totals_rmw (
   logic [7:0]        stage4_address;
   logic              stage1_add;
   logic              stage2_add;
-  logic              stage3_add;
-  logic              stage4_add;
   logic              stage1_snapshot;
   logic              stage2_snapshot;
   logic              stage3_snapshot;
-  logic              stage4_snapshot;
+  logic [3:0]        stage3_read;
   logic [127:0]      stage1_data;
   logic [127:0]      stage2_data;
   logic [127:0]      stage3_data;
-  logic [127:0]      stage4_data;
+  logic [127:0]      old_total;
   logic [127:0]      stage4_total;
+  logic [3:0][19:0]  stage4_burst;
   logic [3:0]        stage4_enable;
   logic [3:0]        stage5_enable;
   logic [7:0]        stage5_address;
-  logic [127:0]      stage5_total;
-  logic [127:0]      next_total;
+  logic [3:0][32:0]  next_sum;
+  logic [3:0][32:0]  stage5_sum;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -99,7 +101,14 @@ module totals_rmw (
 
   assign update_write = stage_valid[5];
   assign update_address = stage_valid[5] ? stage5_address : {drain_channel[2:0], drain_word};
-  assign update_data = stage5_total;
+
+  // Saturation of the sums to 32 bits
+  for (genvar field = 0; field < 4; field++) begin : g_saturate
+    logic [32:0] sum;
+
+    assign sum = stage5_sum[field];
+    assign update_data[32*field +: 32] = sum[32] == sum[31] ? sum[31:0] : {sum[32], {31{!sum[32]}}};
+  end
 
   // Datapath registers
   clock_gate u_pipe_gate (
@@ -124,35 +133,40 @@ module totals_rmw (
 
     stage3_bank <= stage2_bank;
     stage3_address <= stage2_address;
-    stage3_add <= stage2_add;
+    stage3_read <= stage2_add ? 4'b0001 << stage2_bank : 4'b0000;
     stage3_snapshot <= stage2_snapshot;
     stage3_data <= stage2_data;
   end
 
-  // Stage 4: old totals from the bank
+  // Stage 4: operands
+  // The old total is the bank word for an add, the snapshot itself for the
+  // snapshot (with a zero burst sum), and zero for a first burst.
   assign bank_words = bank_read_data;
+
+  always_comb begin
+    old_total = stage3_snapshot ? stage3_data : 128'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (stage3_read[bank]) begin
+        old_total = old_total | bank_words[bank];
+      end
+    end
+  end
 
   always_ff @(posedge pipe_clk) begin
     stage4_address <= stage3_address;
-    stage4_add <= stage3_add;
-    stage4_snapshot <= stage3_snapshot;
-    stage4_data <= stage3_data;
-    stage4_total <= bank_words[stage3_bank];
+    stage4_total <= old_total;
+    stage4_burst <= stage3_snapshot ? 80'd0 : stage3_data[79:0];
     stage4_enable <= 4'b0001 << stage3_bank;
   end
 
-  // Stage 5: saturating add, or load
-  for (genvar field = 0; field < 4; field++) begin : g_field
+  // Stage 5: add
+  for (genvar field = 0; field < 4; field++) begin : g_add
     logic signed [31:0] old_value;
     logic signed [19:0] burst_value;
-    logic signed [32:0] sum;
-    logic [31:0]        saturated;
 
-    assign old_value = stage4_add ? stage4_total[32*field +: 32] : 32'sd0;
-    assign burst_value = stage4_data[20*field +: 20];
-    assign sum = 33'(old_value) + 33'(burst_value);
-    assign saturated = sum[32] == sum[31] ? sum[31:0] : {sum[32], {31{!sum[32]}}};
-    assign next_total[32*field +: 32] = stage4_snapshot ? stage4_data[32*field +: 32] : saturated;
+    assign old_value = stage4_total[32*field +: 32];
+    assign burst_value = stage4_burst[field];
+    assign next_sum[field] = 33'(old_value) + 33'(burst_value);
   end
 
   always_ff @(posedge pipe_clk) begin
@@ -165,7 +179,7 @@ module totals_rmw (
 
   always_ff @(posedge pipe_clk) begin
     stage5_address <= stage4_address;
-    stage5_total <= next_total;
+    stage5_sum <= next_sum;
   end
 
 endmodule

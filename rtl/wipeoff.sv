@@ -1,6 +1,7 @@
 // Carrier wipe-off of one sample pair: each 4-bit sample is multiplied by the
 // cosine and sine of its carrier phase index, divided by four with rounding to
-// nearest (ties away from zero) and saturated to 6 bits.
+// nearest (ties away from zero) and saturated to 6 bits. The products are
+// registered in one stage, and summed, rounded and saturated in the next.
 module wipeoff (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,7 +59,8 @@ module wipeoff (
     end
   endfunction
 
-  function automatic logic [11:0] wipe(input logic [7:0] sample, input logic [3:0] index);
+  // Products of a sample with its carrier, {I*C, Q*S, Q*C, I*S} from the top
+  function automatic logic [39:0] wipe(input logic [7:0] sample, input logic [3:0] index);
     logic signed [3:0] sample_i;
     logic signed [3:0] sample_q;
     logic signed [5:0] carrier_cos;
@@ -75,7 +77,7 @@ module wipeoff (
     i_sin = sample_i * carrier_sin;
     q_cos = sample_q * carrier_cos;
     q_sin = sample_q * carrier_sin;
-    return {round_saturate(i_cos + q_sin), round_saturate(q_cos - i_sin)};
+    return {i_cos, q_sin, q_cos, i_sin};
   endfunction
 
   logic        unit_rst_n;
@@ -84,7 +86,13 @@ module wipeoff (
   logic        stage_valid;
   logic        stage_first;
   logic        stage_last;
+  logic        product_valid;
+  logic        product_first;
+  logic        product_last;
+  logic        product_clk;
   logic [15:0] sample_pair;
+  logic [39:0] products0;
+  logic [39:0] products1;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -97,6 +105,9 @@ module wipeoff (
       stage_valid <= 1'b0;
       stage_first <= 1'b0;
       stage_last <= 1'b0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
       wiped_valid <= 1'b0;
       wiped_first <= 1'b0;
       wiped_last <= 1'b0;
@@ -104,9 +115,12 @@ module wipeoff (
       stage_valid <= pair_valid;
       stage_first <= pair_first;
       stage_last <= pair_last;
-      wiped_valid <= stage_valid;
-      wiped_first <= stage_first;
-      wiped_last <= stage_last;
+      product_valid <= stage_valid;
+      product_first <= stage_first;
+      product_last <= stage_last;
+      wiped_valid <= product_valid;
+      wiped_first <= product_first;
+      wiped_last <= product_last;
     end
   end
 
@@ -122,17 +136,32 @@ module wipeoff (
     sample_pair <= sample_word[16*sample_select +: 16];
   end
 
-  // Wipe-off
-  clock_gate u_wiped_gate (
+  // Wipe-off products
+  clock_gate u_product_gate (
     .clk         (clk),
     .enable      (stage_valid || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    products0 <= wipe(sample_pair[7:0], carrier_index0);
+    products1 <= wipe(sample_pair[15:8], carrier_index1);
+  end
+
+  // Sums, rounding and saturation
+  clock_gate u_wiped_gate (
+    .clk         (clk),
+    .enable      (product_valid || !unit_rst_n),
     .test_enable (scan_en),
     .gated_clk   (wiped_clk)
   );
 
   always_ff @(posedge wiped_clk) begin
-    {wiped_i0, wiped_q0} <= wipe(sample_pair[7:0], carrier_index0);
-    {wiped_i1, wiped_q1} <= wipe(sample_pair[15:8], carrier_index1);
+    wiped_i0 <= round_saturate(products0[39:30] + products0[29:20]);
+    wiped_q0 <= round_saturate(products0[19:10] - products0[9:0]);
+    wiped_i1 <= round_saturate(products1[39:30] + products1[29:20]);
+    wiped_q1 <= round_saturate(products1[19:10] - products1[9:0]);
   end
 
 endmodule

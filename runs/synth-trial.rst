@@ -41,13 +41,21 @@ From the Yosys log at 56 taps::
      8557  374.283   INVx1_ASAP7_75t_R
 
 Each fine tap costs about 950 cells, so the plan's 28,000 cells for the tap
-array and the 50,000 total were optimistic. Three causes stand out. ASAP7
+array and the 50,000 total were optimistic. Two causes stand out. ASAP7
 flip-flops with a scan twin have only an inverted output, which adds an
-inverter to most of the 13,000 flops. Every flop has a synchronous reset,
-which costs a gate each. The drain buffer, the totals pipeline and the
-configuration copies hold about 6,000 flops that the plan's unit estimates
-did not count.
+inverter to most of the 13,000 flops. The drain buffer, the totals pipeline
+and the configuration copies hold about 6,000 flops that the plan's unit
+estimates did not count.
+
+A later check showed that the synthesis script itself adds about 15,800 cells
+at 40 taps: the delay-oriented ABC script was given its delay target on the
+command line, where a script file never sees it, so ABC took the design's
+longest path as its target and restructured everything else. The same RTL
+mapped with Yosys's own ABC script came to 56,908 cells. Removing the reset
+from the 1,415 data flops that still had one (the configuration copies) saved
+only 317 cells, because on an inverted-output flop the reset turns the input
+inverter into a NAND2 and costs almost nothing.
 
 What is still open: the design is at 72,731 cells against the plan's 50,000
-(the specification's ceiling is 100,000). Removing the reset from pure data
-registers, which do not need it, is the next area step.
+(the specification's ceiling is 100,000). The synthesis script is the next
+area step.
