@@ -1,39 +1,47 @@
 // One correlator tap: takes rotation k of each lane, adds the two lanes and
 // accumulates into 20-bit I and Q, loading instead of adding on the first
-// pair. Rotation k is built from the four broadcast products of the lane. I is
-// product k mod 4, negated for k >= 4. Q is product (k + 2) mod 4, negated
-// when bits 2 and 1 of k differ. Each negation is an inversion plus a carry
-// into the lane adder. The lane sum is registered, so the accumulate stage
-// that follows a cycle later holds only the 20-bit add.
-module corr_tap (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        lane_valid,
-  input  logic        accumulate,
-  input  logic        first,
-  input  logic [2:0]  select0,
-  input  logic [2:0]  select1,
-  input  logic [39:0] products0,
-  input  logic [39:0] products1,
-  output logic [19:0] sum_i,
-  output logic [19:0] sum_q
+// pair. A full tap (INDEX_BITS = 3) builds rotation k from the four products
+// of the lane, I from product k mod 4, negated for k >= 4, and Q from product
+// (k + 2) mod 4, negated when bits 2 and 1 of k differ. An axis tap
+// (INDEX_BITS = 2) does the same with index k/2 over the two products 7I and
+// 7Q, which is all a fine tap needs because its k is always even. Each
+// negation is an inversion plus a carry into the lane adder, and the lane sum
+// is registered so that the accumulate stage holds only the 20-bit add.
+module corr_tap #(
+  parameter int INDEX_BITS = 3
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            lane_valid,
+  input  logic                            accumulate,
+  input  logic                            first,
+  input  logic [INDEX_BITS-1:0]           select0,
+  input  logic [INDEX_BITS-1:0]           select1,
+  input  logic [10*2**(INDEX_BITS-1)-1:0] products0,
+  input  logic [10*2**(INDEX_BITS-1)-1:0] products1,
+  output logic [19:0]                     sum_i,
+  output logic [19:0]                     sum_q
 );
 
-  logic        lane_clk;
-  logic        tap_clk;
-  logic [2:0]  select [2];
-  logic [39:0] products [2];
-  logic [9:0]  term_i [2];
-  logic [9:0]  term_q [2];
-  logic [1:0]  negate_i;
-  logic [1:0]  negate_q;
-  logic [10:0] lane_total_i;
-  logic [10:0] lane_total_q;
-  logic [10:0] lane_sum_i;
-  logic [10:0] lane_sum_q;
-  logic [19:0] base_i;
-  logic [19:0] base_q;
+  localparam int PRODUCTS = 2 ** (INDEX_BITS - 1);
+
+  logic                   lane_clk;
+  logic                   tap_clk;
+  logic [INDEX_BITS-1:0]  select [2];
+  logic [10*PRODUCTS-1:0] products [2];
+  logic [INDEX_BITS-2:0]  index_i [2];
+  logic [INDEX_BITS-2:0]  index_q [2];
+  logic [9:0]             term_i [2];
+  logic [9:0]             term_q [2];
+  logic [1:0]             negate_i;
+  logic [1:0]             negate_q;
+  logic [10:0]            lane_total_i;
+  logic [10:0]            lane_total_q;
+  logic [10:0]            lane_sum_i;
+  logic [10:0]            lane_sum_q;
+  logic [19:0]            base_i;
+  logic [19:0]            base_q;
 
   assign select[0] = select0;
   assign select[1] = select1;
@@ -43,10 +51,12 @@ module corr_tap (
   // Rotation terms, inverted where negated
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      negate_i[lane] = select[lane][2];
-      negate_q[lane] = select[lane][2] ^ select[lane][1];
-      term_i[lane] = products[lane][10*select[lane][1:0] +: 10] ^ {10{negate_i[lane]}};
-      term_q[lane] = products[lane][10*{~select[lane][1], select[lane][0]} +: 10] ^ {10{negate_q[lane]}};
+      index_i[lane] = select[lane][INDEX_BITS-2:0];
+      index_q[lane] = index_i[lane] + (INDEX_BITS-1)'(PRODUCTS / 2);
+      negate_i[lane] = select[lane][INDEX_BITS-1];
+      negate_q[lane] = select[lane][INDEX_BITS-1] ^ select[lane][INDEX_BITS-2];
+      term_i[lane] = products[lane][10*index_i[lane] +: 10] ^ {10{negate_i[lane]}};
+      term_q[lane] = products[lane][10*index_q[lane] +: 10] ^ {10{negate_q[lane]}};
     end
   end
 

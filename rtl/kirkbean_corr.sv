@@ -93,9 +93,9 @@ module kirkbean_corr #(
   logic [3:0]                  carrier_index0;
   logic [3:0]                  carrier_index1;
   logic                        index_valid;
-  logic [5:0]                  line_index;
+  logic [3:0]                  line_index;
   logic [23:0]                 sideband_index;
-  logic [FINE_TAPS*3-1:0]      history_index;
+  logic [FINE_TAPS*2-1:0]      history_index;
   logic [127:0]                burst_snapshot;
   logic                        wiped_valid;
   logic                        wiped_first;

@@ -22,9 +22,9 @@ module replica_gen #(
   output logic [3:0]             carrier_index0,
   output logic [3:0]             carrier_index1,
   output logic                   index_valid,
-  output logic [5:0]             line_index,
+  output logic [3:0]             line_index,
   output logic [23:0]            sideband_index,
-  output logic [FINE_TAPS*3-1:0] history_index,
+  output logic [FINE_TAPS*2-1:0] history_index,
   output logic [255:0]           store_word1,
   output logic [255:0]           store_word2,
   output logic [127:0]           snapshot
@@ -58,6 +58,12 @@ module replica_gen #(
     end else begin
       return index_a + 3'd1;
     end
+  endfunction
+
+  // The fine index is always even, because the two pilot phasors add up on an axis, so the
+  // taps take only its upper two bits
+  function automatic logic [1:0] fine_axis(input logic [4:0] entry);
+    return 2'(fine_index(entry) >> 1);
   endfunction
 
   function automatic logic [6:0] secondary_step(input logic [6:0] index);
@@ -145,13 +151,13 @@ module replica_gen #(
   logic                 line_valid;
   logic                 stage_b_valid;
   logic                 stage_c_valid;
-  logic [5:0]           new_index;
+  logic [3:0]           new_index;
   logic [1:0]           early_a;
   logic [1:0]           late_a;
   logic [1:0]           early_b;
   logic [1:0]           late_b;
   logic [2:0]           centre_octant [2];
-  logic [5:0]           rotation_line;
+  logic [3:0]           rotation_line;
   logic [23:0]          rotation_sideband;
 
   // Local reset
@@ -416,7 +422,7 @@ module replica_gen #(
   );
 
   always_ff @(posedge stage_a_clk) begin
-    new_index <= {fine_index(delay_line[1]), fine_index(delay_line[0])};
+    new_index <= {fine_axis(delay_line[1]), fine_axis(delay_line[0])};
 
     // Lane 0 is centred one entry further back than lane 1
     for (int lane = 0; lane < 2; lane++) begin
@@ -462,10 +468,10 @@ module replica_gen #(
   // Fine indices of a stored history, for the tap select line
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      history_index[3*e +: 3] = fine_index(read_data[176+5*e +: 5]);
+      history_index[2*e +: 2] = fine_axis(read_data[176+5*e +: 5]);
     end
     for (int e = 16; e < FINE_TAPS; e++) begin
-      history_index[3*e +: 3] = fine_index(read_data[5*(e-16) +: 5]);
+      history_index[2*e +: 2] = fine_axis(read_data[5*(e-16) +: 5]);
     end
   end
 

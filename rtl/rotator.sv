@@ -1,10 +1,12 @@
 // Rotation products of the wiped sample pair. The eight rotations on the
 // points (7,0) and (5,5) and their multiples of 90 degrees use only four
-// magnitudes a lane, 7I, 5(I+Q), 7Q and 5(Q-I), so we register and broadcast
-// those four and leave the choice and the sign to each tap. The products are
-// held in two copies of the broadcast register, one for each half of the tap
-// array, and the burst flags follow them as the tap controls, one stage
-// behind the broadcast because each tap registers its lane sum first.
+// magnitudes a lane, 7I, 5(I+Q), 7Q and 5(Q-I), so we register those four and
+// leave the choice and the sign to each tap. The fine taps only ever use the
+// rotations on the axes, so the two broadcast copies that feed the halves of
+// the fine array hold just 7I and 7Q, and a third copy with all four products
+// feeds the sideband correlators. The burst flags follow them as the tap
+// controls, one stage behind the broadcast because each tap registers its
+// lane sum first.
 module rotator (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,7 +24,7 @@ module rotator (
   output logic [159:0] broadcast
 );
 
-  localparam int COPIES = 2;
+  localparam int FINE_COPIES = 2;
 
   logic              unit_rst_n;
   logic              product_clk;
@@ -32,9 +34,11 @@ module rotator (
   logic              broadcast_valid;
   logic              broadcast_first;
   logic              broadcast_last;
+  logic              sideband_clk;
   logic signed [5:0] wiped_i [2];
   logic signed [5:0] wiped_q [2];
   logic [79:0]       products;
+  logic [79:0]       sideband_register;
 
   // Local reset
   always_ff @(posedge clk) begin
@@ -88,10 +92,10 @@ module rotator (
     end
   end
 
-  // Broadcast copies
-  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+  // Fine array copies, 7I and 7Q of lane l at 20l
+  for (genvar copy = 0; copy < FINE_COPIES; copy++) begin : g_copy
     logic        broadcast_clk;
-    logic [79:0] copy_register;
+    logic [39:0] copy_register;
 
     clock_gate u_broadcast_gate (
       .clk         (clk),
@@ -101,10 +105,27 @@ module rotator (
     );
 
     always_ff @(posedge broadcast_clk) begin
-      copy_register <= products;
+      for (int lane = 0; lane < 2; lane++) begin
+        copy_register[20*lane +: 10] <= products[40*lane +: 10];
+        copy_register[20*lane + 10 +: 10] <= products[40*lane + 20 +: 10];
+      end
     end
 
-    assign broadcast[80*copy +: 80] = copy_register;
+    assign broadcast[40*copy +: 40] = copy_register;
   end
+
+  // Sideband copy, all four products
+  clock_gate u_sideband_gate (
+    .clk         (clk),
+    .enable      (product_valid || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sideband_clk)
+  );
+
+  always_ff @(posedge sideband_clk) begin
+    sideband_register <= products;
+  end
+
+  assign broadcast[159:80] = sideband_register;
 
 endmodule

@@ -1,10 +1,11 @@
 // Fine taps and sideband correlators with their rotation select line. The
-// select line holds the fine rotation index of every delay line entry and
-// shifts by two entries a pair, and before a burst it is loaded from the channel's
-// stored history. Fine tap j takes entry j for lane 1 and entry j+1 for lane 0,
-// and the four sideband taps take their own indices, loaded a pair at a time.
-// Each tap registers its lane sum in the cycle after the select line shifts
-// and accumulates it in the cycle after that.
+// select line holds k/2 for the fine rotation index k of every delay line
+// entry, which is always even, and shifts by two entries a pair, and before a
+// burst it is loaded from the channel's stored history. Fine tap j takes entry
+// j for lane 1 and entry j+1 for lane 0, and the four sideband taps take their
+// own full indices, loaded a pair at a time. Each tap registers its lane sum in
+// the cycle after the select line shifts and accumulates it in the cycle after
+// that.
 module tap_array #(
   parameter int FINE_TAPS = 40
 ) (
@@ -15,11 +16,11 @@ module tap_array #(
   input  logic                          accumulate_valid,
   input  logic                          accumulate_first,
   input  logic                          index_valid,
-  input  logic [5:0]                    line_index,
+  input  logic [3:0]                    line_index,
   input  logic [23:0]                   sideband_index,
   input  logic                          history_load_low,
   input  logic                          history_load_high,
-  input  logic [FINE_TAPS*3-1:0]        history_index,
+  input  logic [FINE_TAPS*2-1:0]        history_index,
   output logic [(FINE_TAPS+4)*40-1:0]   burst_sums
 );
 
@@ -28,7 +29,7 @@ module tap_array #(
   logic       unit_rst_n;
   logic       lane_valid;
   logic       select_clk;
-  logic [2:0] select_line [FINE_TAPS+1];
+  logic [1:0] select_line [FINE_TAPS+1];
   logic [2:0] sideband_select [8];
 
   // Local reset
@@ -56,19 +57,19 @@ module tap_array #(
   always_ff @(posedge select_clk) begin
     if (history_load_low) begin
       for (int e = 0; e < 16; e++) begin
-        select_line[e] <= history_index[3*e +: 3];
+        select_line[e] <= history_index[2*e +: 2];
       end
     end
 
     if (history_load_high) begin
       for (int e = 16; e < FINE_TAPS; e++) begin
-        select_line[e] <= history_index[3*e +: 3];
+        select_line[e] <= history_index[2*e +: 2];
       end
     end
 
     if (index_valid) begin
-      select_line[0] <= line_index[2:0];
-      select_line[1] <= line_index[5:3];
+      select_line[0] <= line_index[1:0];
+      select_line[1] <= line_index[3:2];
       for (int e = 2; e <= FINE_TAPS; e++) begin
         select_line[e] <= select_line[e-2];
       end
@@ -78,12 +79,14 @@ module tap_array #(
     end
   end
 
-  // Taps, first half on broadcast copy 0
+  // Taps, fine halves on broadcast copies 0 and 1, sidebands on copy 2
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    localparam int COPY = (tap < TAPS / 2) ? 0 : 1;
+    localparam int INDEX_BITS = (tap < FINE_TAPS) ? 2 : 3;
+    localparam int LANE_BITS = 10 * 2 ** (INDEX_BITS - 1);
+    localparam int OFFSET = (tap < FINE_TAPS / 2) ? 0 : (tap < FINE_TAPS) ? 40 : 80;
 
-    logic [2:0] select0;
-    logic [2:0] select1;
+    logic [INDEX_BITS-1:0] select0;
+    logic [INDEX_BITS-1:0] select1;
 
     if (tap < FINE_TAPS) begin : g_fine
       assign select0 = select_line[tap+1];
@@ -93,7 +96,7 @@ module tap_array #(
       assign select1 = sideband_select[2*(tap-FINE_TAPS)+1];
     end
 
-    corr_tap u_tap (
+    corr_tap #(.INDEX_BITS (INDEX_BITS)) u_tap (
       .clk        (clk),
       .rst_n      (unit_rst_n),
       .scan_en    (scan_en),
@@ -102,8 +105,8 @@ module tap_array #(
       .first      (accumulate_first),
       .select0    (select0),
       .select1    (select1),
-      .products0  (broadcast[80*COPY +: 40]),
-      .products1  (broadcast[80*COPY + 40 +: 40]),
+      .products0  (broadcast[OFFSET +: LANE_BITS]),
+      .products1  (broadcast[OFFSET + LANE_BITS +: LANE_BITS]),
       .sum_i      (burst_sums[40*tap + 20 +: 20]),
       .sum_q      (burst_sums[40*tap +: 20])
     );
