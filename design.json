@@ -70,7 +70,8 @@
       "+test=drop",
       "+test=overrun",
       "+test=irq",
-      "+test=registers"
+      "+test=registers",
+      "+test=epochs"
     ]
   },
   "spec": "doc/spec.rst",

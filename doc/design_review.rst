@@ -8,9 +8,9 @@ to R17 from the second. R18 records the change to the rotation broadcast made
 with the RTL, which alters the architecture. Every finding below has a fix in
 the specification, except R12, which narrows a range instead. Tests are runs
 of the top-level testbench (workload, idle, four, core_reset, ring_reset,
-config, drop, overrun, irq, registers), the reference model's self-check or
-steps of the flow. The status column is filled in from the bench and flow
-results. Every testbench run passes on the RTL.
+config, drop, overrun, irq, registers, epochs), the reference model's
+self-check or steps of the flow. The status column is filled in from the bench
+and flow results. Every testbench run passes on the RTL.
 
 .. list-table::
    :header-rows: 1
