@@ -5,12 +5,24 @@ Design review
 The design was reviewed twice against the requirements, by reviewers who
 worked concrete cases through it. R1 to R12 come from the first review and R13
 to R17 from the second. R18 records the change to the rotation broadcast made
-with the RTL, which alters the architecture. Every finding below has a fix in
-the specification, except R12, which narrows a range instead. Tests are runs
-of the top-level testbench (workload, idle, four, core_reset, ring_reset,
-config, drop, overrun, irq, registers, epochs), the reference model's
-self-check or steps of the flow. The status column is filled in from the bench
-and flow results. Every testbench run passes on the RTL.
+with the RTL, which alters the architecture. An independent review of R18
+found R19 and the accumulate timing noted in R18's row, and otherwise no fault
+in bit-exactness (2^31 cases in a model, plus simulation), idle power, the
+wording of the requirements or the wire count under the M7 reservation. Every
+finding below has a fix in the specification, except R12, which narrows a
+range instead.
+
+Tests are the eleven runs of the top-level testbench (workload, idle, four,
+core_reset, ring_reset, config, drop, overrun, irq, registers, epochs), the
+reference model's self-check or steps of the flow. The status column is filled
+in from the bench and flow results. Every testbench run passes on the RTL. In
+the mutation check the bench kills 24 of 30 mutants drawn from all modules,
+short of the 26 required, and 17 of 20 drawn from the control logic, where 14
+are required. The six survivors of the all-modules draw are judged
+unobservable at the ports: a tap's clock gate held open, the idle reload flag
+of the epoch copy, the reset term of the wipe-off pair gate, the reset term of
+the epoch gate, the reset of the readout swap pulse, and a totals bank's read
+data gate held open.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +113,7 @@ and flow results. Every testbench run passes on the RTL.
        so the readout streamed totals from two epochs before.
      - The swap waits until the totals write pipeline is empty.
      - four (channels 0 to 3, one bank) and workload (channels 8 to 15), over
-       several epochs
+       several epochs, and epochs: drain and swap timing to the cycle
      - passed (bench, RTL)
    * - R9
      - medium
@@ -162,7 +174,7 @@ and flow results. Every testbench run passes on the RTL.
        epoch number and the start epoch are readable.
      - config: enable mid-epoch (scheduled start), start epoch read from
        EPOCH_STATUS and checked against the first packet that reports the
-       channel
+       channel, and epochs: EPOCH_STATUS after 1,030 one-block epochs
      - passed (bench, RTL)
    * - R16
      - high
@@ -193,7 +205,29 @@ and flow results. Every testbench run passes on the RTL.
        the tap array, and each tap selects its products and applies the
        sign. The result is bit-exact with the eight-rotation
        definition, and a trial synthesis at F = 56 took the tap array from
-       50,300 to 33,700 cells.
-     - workload: totals bit-exact against the model, and placement
-       congestion over the tap array
-     - workload passed (bench, RTL). Open: placement not yet run.
+       50,300 to 33,700 cells. The review of R18 found that the broadcast
+       added about 90 ps to the one-cycle accumulate path (774 ps with 22
+       taps on one copy against 680 ps for the eight-rotation select,
+       synthesized without wires). The lane sum therefore has a stage of its
+       own, and the accumulate is only the 20-bit add with clear.
+     - workload: totals bit-exact against the model, placement timing, and
+       placement congestion over the tap array
+     - workload passed (bench, RTL). Placement timing passed, WNS +47.8 ps at
+       SS in mode func on the netlist before R19 (run record Placement after
+       the pipeline fixes). Open: congestion over the tap array not yet
+       reported.
+   * - R19
+     - medium
+     - The fine index is always even, so half of each fine tap's select and
+       half of the broadcast crossing the fine array were logic that no input
+       can reach (about 160 cells per fine tap) and no test can cover.
+     - The two fine copies carry only 7I and 7Q of each lane (40 bits a
+       copy), and a fine tap swaps them by k[2:1] and applies the sign. The
+       sideband correlators keep all four products on a copy of their own
+       (bits 159:80) and the full index. The generator sends only k[2:1] of
+       the fine indices. Synthesis went from 80,194 to 73,931 cells.
+     - exhaustive check of every tap against the rotation definition over
+       all (wI, wQ) in -32 to 31 and every reachable index, and the bench:
+       totals bit-exact against the model
+     - passed (8.65 million tap checks at F = 40, none failing, and bench on
+       RTL)

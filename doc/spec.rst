@@ -148,50 +148,82 @@ two carrier indices and two replica entries. The arithmetic is given in
 Wipe-off, rotation and broadcast
 --------------------------------
 
-Wipe-off multiplies each sample of the pair by the conjugate of its carrier
-phasor and rounds and saturates the result to 6-bit I and Q. Each of the eight
+Wipe-off takes two stages. The first registers the four products of each
+sample with its carrier phasor (I*C, Q*S, Q*C and I*S), and the second adds
+them, rounds and saturates the result to 6-bit I and Q. Each of the eight
 rotations of a wiped sample has I and Q taken from only four products, 7I,
-5(I+Q), 7Q and 5(Q-I), with a sign (see `Rotations`_). The rotator therefore
-forms these four 10-bit products for each lane, 80 bits for the pair, and the
-broadcast stage holds two copies of them, each feeding one half of the tap
-array, so that every tap sees its products one register away. Each tap picks
-its products and applies the sign itself.
+5(I+Q), 7Q and 5(Q-I), with a sign (see `Rotations`_). The rotator forms these
+four 10-bit products for each lane, 80 bits for the pair.
+
+The fine replica index is always even (see `Replica index`_), so a fine tap
+only ever uses the rotations on (7,0) and (0,7) and their negatives, which
+need 7I and 7Q alone. The broadcast stage therefore holds three copies, each
+behind a clock gate of its own, and every tap sees its products one register
+away.
+
+.. list-table:: Broadcast copies
+   :header-rows: 1
+
+   * - Bits
+     - Products of each lane
+     - Feeds
+   * - 39:0
+     - 7I, 7Q
+     - fine taps 0 to F/2-1 (20 taps at F = 40)
+   * - 79:40
+     - 7I, 7Q
+     - fine taps F/2 to F-1
+   * - 159:80
+     - 7I, 5(I+Q), 7Q, 5(Q-I)
+     - the four sideband correlators
 
 .. list-table:: Pipeline for a pair generated in cycle g
    :header-rows: 1
 
    * - Cycle
-     - Register loaded at the end of the cycle
+     - Registers loaded at the end of the cycle
    * - g
-     - generator state (the pair's replica entries and carrier indices are
-       taken from the state before the step)
+     - generator state, the pair's samples and carrier indices (replica
+       entries and carrier indices are taken from the state before the step)
    * - g+1
-     - wipe-off
+     - wipe-off products
    * - g+2
-     - rotation products
+     - wiped samples
    * - g+3
-     - broadcast copies
+     - rotation products
    * - g+4
+     - broadcast copies and the tap select line
+   * - g+5
+     - tap lane sums
+   * - g+6
      - tap accumulators
 
-The replica entries travel through the same number of stages, so the delay
-line that the taps see in an accumulate cycle belongs to that cycle's pair.
-The tap array keeps its own line of 3-bit fine indices for this, loaded from
-the stored history with the channel and shifted two entries a pair. The burst
-sums of a channel are valid from t0+1, the cycle after its last accumulate,
-until the next channel's first accumulate.
+The replica entries pass through three index stages in the generator and
+reach the tap array's select line in cycle g+4, together with the broadcast,
+so each lane sum combines a pair's products with that pair's delay line. The
+select line holds k/2 (bits 2 and 1 of the fine index k) for every delay line
+entry. It is loaded from the stored history with the channel and shifted two
+entries a pair. The 3-bit sideband indices are loaded beside it a pair at a
+time. The burst sums of a channel are valid from t0+1, the cycle after its
+last accumulate, until the next channel's first accumulate.
 
 Taps and sidebands
 ------------------
 
-For each lane every tap selects two of the four broadcast products by its
-replica index and negates them as the index requires, which gives the
-rotation. It adds the two lanes and accumulates into 20-bit I and Q in one
-cycle, loading instead of adding on the first pair of a burst. A negation is
-an inversion in the tap plus a carry into its adders. The F fine taps are one
-sample (0.1 chip) apart. The four sideband correlators use the E5a-Q or the
-E5b-Q phasor alone, with the code moved early or late by a programmed spacing
-and the subcarrier of the centre.
+Every tap forms the rotation of each lane from its broadcast products, adds
+the two lanes and registers the result in an 11-bit lane sum register with a
+clock gate of its own. In the next cycle it adds the lane sum into its 20-bit
+I and Q accumulators, or loads it on the first pair of a burst, so the
+accumulate stage is only the 20-bit add with clear. A negation is an inversion
+in the tap plus a carry into the lane adder. A fine tap receives k/2 for each
+lane and only swaps 7I and 7Q and applies the sign. A sideband correlator
+receives the full 3-bit index and selects from all four products. Both rules
+are given under `Rotations`_.
+
+The F fine taps are one sample (0.1 chip) apart. The four sideband
+correlators use the E5a-Q or the E5b-Q phasor alone, with the code moved early
+or late by a programmed spacing and the subcarrier of the centre, so their
+indices can be odd.
 
 Drain and totals
 ----------------
@@ -202,7 +234,8 @@ snapshot. It hands them to the totals unit one word (two taps) every two
 cycles under valid and ready, because a bank's single port needs a read and a
 write for each word. The totals unit adds the four 20-bit sums of a word into
 the stored 32-bit totals with saturation, or writes them sign-extended on the
-channel's first burst of the epoch.
+channel's first burst of the epoch. The 33-bit add has a stage of its own, and
+its result is saturated to 32 bits on the way to the bank pin registers.
 
 Each bank's port is shared by the totals unit (update) and the readout
 (fetch). They work on different epoch buffers, so they never address the same
@@ -218,9 +251,41 @@ Shape unit and stream
 
 After a swap the readout reads the finished buffer channel by channel and
 streams a header beat, then for every reported channel its totals words, its
-snapshot word and a shape beat. The shape unit computes the shape beat from the
-fine-tap totals as they are read out. The stream leaves through an output
-register with one skid entry, so every output comes from a register.
+snapshot word and a shape beat. The count of reported channels is registered
+with the mask and number at the epoch end, and the header's beat count is
+computed from it at the swap. The bank of a totals beat travels with the beat
+as a one-hot select, so a beat is the OR of gated sources (the four banks, the
+header and the shape beat) with no decoder in front of the wide select.
+
+The shape unit computes the shape beat from the fine-tap totals as they are
+read out, one tap per cycle, in five stages. The squares and the weighted
+power are kept as a sum and a carry word and added a stage later, so no stage
+holds both a multiplier array and a full-width adder.
+
+.. list-table:: Shape unit stages
+   :header-rows: 1
+
+   * - Stage
+     - Registered result
+   * - 1
+     - I and Q of the tap shifted by ``power_shift`` and saturated to 16 bits
+   * - 2
+     - the squares of I and Q, each as a sum and a carry word, and the tap's
+       weight
+   * - 3
+     - tap power, the four words added, shifted and limited to 16 bits
+   * - 4
+     - weighted power as a sum and a carry word, and the tap power
+   * - 5
+     - weighted sum M, with both words of stage 4 added into it, and power
+       sum T
+
+The stream leaves through an output register with one skid entry, so every
+output comes from a register. Whenever the output register is free it loads
+the skid entry if that is full, and otherwise the readout's beat without a
+select on the beat's valid bit, to keep that select out of the late data
+path. Its clock gate opens only for an arriving beat or a full skid entry, so
+``axis_tdata`` still changes only when a beat is loaded.
 
 A bank read cannot be held back once issued, so the readout issues beats
 against a credit of two, the room in the output stage, and at most one beat
@@ -240,7 +305,7 @@ Channel switch
 Let t0 be the cycle of channel c's last accumulate and t1 the cycle of the next
 channel's first accumulate (channel c'). The switch is t1 - t0 and is 10 cycles.
 State RAM cycles are address cycles: data read at cycle x is registered at the
-end of x+1 and usable in x+2.
+end of x+1 and usable in x+2. The last pair of c is generated at t0-6.
 
 .. list-table::
    :header-rows: 1
@@ -250,78 +315,90 @@ end of x+1 and usable in x+2.
      - State RAM
      - Generator and pipeline
      - Taps and drain
-   * - t0-3
+   * - t0-5
      -
      - state of c final (after its last pair)
-     - accumulate pair 124 of c
-   * - t0-2
+     - accumulate pair 122 of c
+   * - t0-4
      - write word 4c+1
+     -
+     - pair 123
+   * - t0-3
+     - write word 4c+2
+     -
+     - pair 124
+   * - t0-2
+     - read word 4c'
      -
      - pair 125
    * - t0-1
-     - write word 4c+2
+     - read word 4c'+1
      -
      - pair 126
    * - t0
-     - read word 4c'
-     -
-     - last accumulate of c (pair 127)
-   * - t0+1
-     - read word 4c'+1
-     -
-     - drain captures the NT sums
-   * - t0+2
      - read word 4c'+2
      - word 4c' usable, rates loaded
-     -
-   * - t0+3
+     - last accumulate of c (pair 127)
+   * - t0+1
      - read word 4c'+3
      - word 4c'+1 usable, phases, code registers and history entries 0 to 15
        loaded, steps applied
-     -
-   * - t0+4
+     - drain captures the NT sums, select line entries 0 to 15 loaded
+   * - t0+2
      -
      - word 4c'+2 usable, history entries 16 to F-1 loaded, chip advance of a
        code step
-     -
-   * - t0+5
+     - select line entries 16 to F-1 loaded
+   * - t0+3
      -
      - word 4c'+3 usable, secondary codes loaded
      -
-   * - t0+6
+   * - t0+4
      -
      - first pair of c' generated
      -
+   * - t0+5
+     -
+     - wipe-off products
+     -
+   * - t0+6
+     -
+     - wiped samples
+     -
    * - t0+7
      -
-     - wipe-off
+     - rotation products
      -
    * - t0+8
      -
-     - rotation
+     - broadcast
      -
    * - t0+9
      -
-     - broadcast
      -
+     - lane sums of the first pair
    * - t0+10
      -
-     - first accumulate of c' (t1)
-     - accumulators load, burst sums of c are gone
+     -
+     - first accumulate of c' (t1), accumulators load, burst sums of c are
+       gone
 
 A burst is 128 accumulate cycles, so consecutive first accumulates are
-127 + 10 = 137 cycles apart. The first channel of a block follows the same
-schedule counted from the read of its word 4c. Sixteen channels take
-10 + 15 x 137 + 127 = 2,192 cycles of the 2,560 in a block. The specification
-allows 140 cycles per burst and 12 per switch, so one more pipeline stage could
-be added if timing needs it (switch 11, burst 138). The sequencer measures both
-figures from the accumulate enables, only between channels of the same block,
-and reports them in BURST_TIMING. The workload run reads switch 10 and burst
-137.
+127 + 10 = 137 cycles apart. The switch is set by the load sequence, the ten
+cycles from the last pair of c (t0-6) to the first pair of c' (t0+4). The
+stages behind the generator delay the last and the first accumulate alike, so
+they lengthen the pipeline but not the switch. The first channel of a block
+follows the same schedule counted from the read of its word 4c, 12 cycles
+before its first accumulate. Sixteen channels take 12 + 15 x 137 + 127 = 2,194
+cycles of the 2,560 in a block. The specification allows 140 cycles per burst
+and 12 per switch, so the load sequence could take one more cycle if timing
+needs it (switch 11, burst 138). The sequencer measures both figures from the
+accumulate enables, only between channels of the same block, and reports them
+in BURST_TIMING. The workload run reads switch 10 and burst 137.
 
 A channel's store always comes before the next read of its words, even when
 the same channel is the last of one block and the first of the next, so the
-state RAM needs no bypass. The six state RAM cycles t0-2 to t0+3 are
+state RAM needs no bypass. The six state RAM cycles t0-4 to t0+1 are
 contiguous, so a posted firmware access never falls between the four reads of
 one load.
 
@@ -491,6 +568,12 @@ for bit.
      - M0
      - M1
 
+A fine tap only meets even k (see `Replica index`_), and with s = k/2 (bits 2
+and 1 of k) the table reduces to a swap and a sign. rI is M2 when s[0] is set
+and M0 otherwise, negated when s[1] is set, and rQ is the other of the two,
+negated when s[1] and s[0] differ. For example k = 2 (s = 1) gives rI = M2 and
+rQ = -M0. The sideband correlators use the full rule with the 3-bit k.
+
 Codes
 -----
 
@@ -607,13 +690,21 @@ d = 4 cases marked.
      - 0
      - 6
 
+The fine index k is always even. With code signs ca and cb (+1 or -1) and
+subcarrier phase theta, the pilot sum j(ca exp(-j theta) + cb exp(j theta)) is
+imaginary when ca = cb and real when ca = -cb, so it always lies on an axis.
+In the index arithmetic an even m gives d = 0 or 4 and k = ka, which is even,
+and an odd m gives d = 2 or 6 and k = ka + 1 or ka - 1. The generator
+therefore sends the tap array only k/2 of every fine index, and only the
+sideband indices can be odd.
+
 Delay line and fine taps
 ------------------------
 
 The delay line D[e], e = 0 to F, holds the entries of the F+1 most recent
-samples, D[e] being the entry of the sample e samples before the newest. In the
-accumulate cycle of pair (2i, 2i+1), D[0] is the entry of sample 2i+1, D[1]
-that of sample 2i, and D[e] that of sample 2i+1-e. Entries from before sample 0
+samples, D[e] being the entry of the sample e samples before the newest. For
+pair (2i, 2i+1), D[0] is the entry of sample 2i+1, D[1] that of sample 2i, and
+D[e] that of sample 2i+1-e. Entries from before sample 0
 of the burst come from the stored history.
 
 Fine tap j (0 to F-1) uses k(D[j]) for lane 1 (sample 2i+1) and k(D[j+1]) for
@@ -647,7 +738,7 @@ Code and subcarrier steps
 -------------------------
 
 Firmware can move the code or subcarrier phase once by toggling the request
-bit in word 4c. At the channel's next load (t0+3) the generator compares it
+bit in word 4c. At the channel's next load (t0+1) the generator compares it
 with the acknowledge bit in word 4c+1, applies the step if they differ, and
 stores the request value as the new acknowledge. The code step is signed
 32-bit in units of 2^-32 chip, so its size is below half a chip. With
@@ -743,10 +834,10 @@ settings, mask and number and holds it until its packet is complete. A packet
 therefore always uses the settings of the epoch it reports, whatever is
 committed while it is built or stalled.
 
-The epoch ends when the drain has captured the last burst of its last block,
-or at the end of that block when no channel is active. The reported mask is the
-active mask of the last block, so a channel is reported when it was active in
-every block. When the drain and the totals write pipeline are empty, the totals
+The epoch ends one cycle after the drain has captured the last burst of its
+last block (at t0+2 of that burst), or at the end of that block when no
+channel is active. The reported mask is the active mask of the last block, so
+a channel is reported when it was active in every block. When the drain and the totals write pipeline are empty, the totals
 side either swaps the buffers, sets ``epoch_irq`` and starts the packet (if the
 readout is idle), or drops the epoch (if the readout still holds the other
 buffer). The swap and the close signal to the sequencer are registered one
@@ -946,11 +1037,14 @@ so work that runs after a burst (drain, swap, readout) keeps its clock.
 
    * - Gated registers
      - Enable
+   * - Each tap's lane sum register
+     - lane valid (the select line shifted in the cycle before)
    * - Each tap's accumulators
      - accumulate valid of the tap (accumulating or loading)
-   * - Rotation products and both broadcast copies
+   * - Rotation products, each of the two fine broadcast copies, the
+       sideband copy
      - valid bit of the stage before
-   * - Tap index line
+   * - Tap select line
      - index valid, or history load
    * - Replica generator and wipe-off
      - generator loading or running, then the valid bit delayed stage by stage
@@ -1053,8 +1147,9 @@ the logic that drives it, flush with a core edge.
   east (MY).
 * The state RAM sits west of centre with its pins facing the replica
   generator.
-* The tap array fills the centre, fed from its west side by the two rotation
-  broadcast copies, one for each half of the array.
+* The tap array fills the centre, fed from its west side by the two fine
+  broadcast copies, one for each half of the fine taps, and by the sideband
+  copy.
 * A bank is 84 um tall, so two cannot stack in a 158 um core. The four banks
   stand side by side in an east region about 85 to 90 um wide, flush with the
   south edge, as two facing pairs (MY, a channel of about 9 um, R0). The totals
@@ -1103,11 +1198,13 @@ uncertainty, hold at SS and FF with 8 ps.
      - about 784
 
 Each stage is therefore planned for about 800 ps of logic and wire. The
-longest expected paths are the broadcast across the tap array (about 80 um),
-the 20-bit accumulate with load, the NCO double step, the 32-bit saturating add
-of the totals unit and the shape unit's multipliers, each a pipeline stage of
-its own. Macro paths go from a register to the macro or from the macro to a
-register. The one exception is the sample RAM's ``wmask_in``, which is tied to
+longest paths are the broadcast across the tap array (about 80 um) into a
+tap's select, sign and lane add, the 20-bit accumulate with clear, the NCO
+double step, the 33-bit add of the totals unit, and the shape unit's squares
+and weight product, each a pipeline stage of its own. Wipe-off multiplies in
+one stage and rounds and saturates in the next, and the totals saturate on
+the way to the bank pin registers. Macro paths go from a register to the macro
+or from the macro to a register. The one exception is the sample RAM's ``wmask_in``, which is tied to
 all ones and has no timing path. The macros' Liberty views are typical only
 (218 ps clock to output, 50 ps setup), so macro path timing at SS is an
 estimate and carries an extra 10% derate.
