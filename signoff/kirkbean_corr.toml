@@ -1,6 +1,6 @@
 include = "signoff/kirkbean_corr.limits.toml"
 design = "design.json"
-patience = 4
+patience = 12
 
 [files]
 synth = "build/flow/synth.v"

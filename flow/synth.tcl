@@ -1,0 +1,79 @@
+# Synthesis for ASAP7 at the slow corner
+yosys -import
+source flow/platform.tcl
+
+set fp [open $build_dir/rtl.f]
+set rtl_files [split [string trim [read $fp]]]
+close $fp
+set include_args {}
+if {[file exists $build_dir/rtl.inc]} {
+  set fp [open $build_dir/rtl.inc]
+  foreach dir [split [string trim [read $fp]]] { lappend include_args -I $dir }
+  close $fp
+}
+
+# Black boxes
+# The macros and the clock gate cell come from Liberty. Simulation models of them in the
+# file list are ignored, so the netlist keeps the kit's cells.
+foreach lib [concat [stdcell_libs SS] $macro_libs] {
+  read_liberty -lib $lib
+}
+set blackbox_args {}
+foreach cell [concat $macro_names ICGx1_ASAP7_75t_R] {
+  lappend blackbox_args --blackboxed-module $cell
+}
+
+# Elaboration
+read_slang -D SYNTHESIS --top $design_top {*}$include_args {*}$blackbox_args {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design_top
+
+# Generic synthesis
+# The stock full-adder map is left out and synth's own ABC pass is skipped, so the one
+# mapping pass below sees the whole logic with delay as its goal.
+synth -top $design_top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# Register names
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# Flops
+# DFFHQx4 has no scan twin, so dont_use steers every flop to DFFHQN, which SDFH replaces later.
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
+opt
+setundef -zero
+
+# Logic mapping over three Vt flavors
+set liberty_args {}
+foreach lib [stdcell_libs SS] {
+  lappend liberty_args -liberty $lib
+}
+set fp [open $build_dir/abc.constr w]
+puts $fp "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $fp "set_load 3.9"
+close $fp
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+  -constr $build_dir/abc.constr -D 977.5
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# Reports
+tee -o $build_dir/reports/synth_check.txt check
+set stat_args $liberty_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
