@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS in ``func``
+unless a row says otherwise; hold is at FF. Each run has a record beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-56
+     - 91119b3, FINE_TAPS 56
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,600 (88,027 cells)
+     - Trial synthesis and FINE_TAPS
+   * - synth-40
+     - 91119b3
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,700 (72,731 cells)
+     - Trial synthesis and FINE_TAPS
+   * - place-1
+     - 91119b3
+     - placement
+     - -1,052
+     - -1,032,386
+     - not run
+     - not run
+     - not run
+     - 18,787
+     - First placement: long paths in five units
+   * - place-2
+     - 5c3f6f6
+     - placement
+     - +47
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,288
+     - Placement after the pipeline fixes
+
+Areas are cell area with the macros (7,455 um2) included.
