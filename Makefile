@@ -139,5 +139,8 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(SIGNOFF) --out build/signoff/full
 
 # The continuous-integration test: model, function checks, the flow through global
-# placement with its checks, and the early sign-off run on the placed database
-ci: model-check function flow-ci early
+# placement with its checks, and the early sign-off run on the placed database. The
+# function checks and the flow run side by side.
+ci: model-check
+	$(MAKE) -j2 function flow-ci
+	$(MAKE) early
