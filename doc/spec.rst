@@ -1003,6 +1003,14 @@ high. After a ring reset the ring side ignores its synchronised copy of
 ``core_alive`` for the two cycles that the synchroniser takes to fill, so that
 a ring reset alone is not taken for a core reset.
 
+One case is not covered. If a second core reset ends while the ring still
+holds ``rst_seen`` high from the first (a window of a few ring cycles after
+the core comes out of the first reset), the core can raise ``core_alive``
+again before the ring has seen it low, so core_reset_seen is not set a second
+time and commit_done is not cleared. A commit pending across that reset is
+still cancelled, because the core waits for the commit request to fall. The
+testbench does not produce this case; it is listed as an open weakness.
+
 Every crossing path is constrained with ``set_max_delay -ignore_clock_latency``
 of one core period (0.9775 ns) and its hold check is removed. The receiving
 flop is a synchroniser or holds data that the handshake keeps stable, so hold
