@@ -60,4 +60,7 @@ table.
      - 18,288
      - Placement after the pipeline fixes
 
+The power script's run on place-2 is recorded in "Standard-cell power on the
+placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
+
 Areas are cell area with the macros (7,455 um2) included.

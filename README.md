@@ -32,8 +32,8 @@ stop at placement.
 | M7 reservation | a third of the tracks | 7 stripes, 33.3% of the width, no supply inside | place-2, 5c3f6f6 |
 | SLVT share | at most 32% of cells | 11.8% | place-2, 5c3f6f6 |
 | static IR drop | at most 2% per rail | not measured yet (needs the routed grid) | |
-| idle power | at most 15% of full load | 5.0% (estimate, placed, no clock tree) | power-1, 91119b3 |
-| four-channel power | at most 35% of full load | 29.3% (estimate, as above) | power-1, 91119b3 |
+| idle power | at most 15% of full load | 5.6% (estimate, placed, no clock tree) | power-1, 5c3f6f6 |
+| four-channel power | at most 35% of full load | 29.6% (estimate, as above) | power-1, 5c3f6f6 |
 | burst | at most 140 cycles | 137 | bench workload, 5c3f6f6 |
 | channel switch | at most 12 cycles | 10 | bench workload, 5c3f6f6 |
 | size | about 50,000 cells (ceiling 100,000) | 72,417 cells placed, plus 5,400 taps | place-2, 5c3f6f6 |
