@@ -57,8 +57,10 @@ data gate held open.
        too. Idle is budgeted at 10%, because the 35% limit binds it to 13%.
      - idle (header-only packets), workload (last block of an epoch), power
        script (idle and four-channel results, idle by unit)
-     - idle and workload passed (bench, RTL). Open: the power script has not
-       been run.
+     - idle and workload passed (bench, RTL). Power script on the placed
+       block: idle 5.6% and four channels 29.6% of full load (run record
+       Standard-cell power on the placed block, estimates before the clock
+       tree). Open: the figures on the final netlist.
    * - R3
      - high
      - A gate that closes before the reset leaves ``axis_tvalid``, the skid
@@ -131,7 +133,9 @@ data gate held open.
        channel, R0) on the south edge.
      - floorplan script and floorplan check, and global placement without
        overflow in the bank channels
-     - open: floorplan check and placement pending
+     - floorplan check passed on the placed block (87.4 um totals region,
+       9.0 um channels, run place-2). Open: global-route overflow in the
+       channels, which needs the routed run.
    * - R11
      - minor
      - The switch figure counted the idle cycles between bursts, one fewer
