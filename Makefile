@@ -135,12 +135,31 @@ function:
 early: $(BUILD)/global_place.odb
 	$(SIGNOFF) --early $(BUILD)/global_place.odb
 
+# The whole sign-off run, then the project's own checks on the finished layout; every step
+# runs, and the target fails if any of them failed
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
-	$(SIGNOFF) --out build/signoff/full
+	status=0; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(MAKE) scan-sim NETLIST_DB=$(BUILD)/final.odb SCAN_SIM=build/scan_sim_final || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) power NETLIST=$(BUILD)/final.odb POWER=build/power_final || status=1; \
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # The continuous-integration test: model, function checks, the flow through global
 # placement with its checks, and the early sign-off run on the placed database. The
 # function checks and the flow run side by side.
-ci: model-check
+ci: model-check xcheck
 	$(MAKE) -j2 function flow-ci
 	$(MAKE) early
+
+# Scan shift simulation on a netlist from a placed or finished database
+NETLIST_DB ?= $(BUILD)/place.odb
+SCAN_SIM ?= build/scan_sim
+.PHONY: scan-sim xcheck
+scan-sim: $(NETLIST_DB)
+	scripts/scan_flush.sh $(NETLIST_DB) $(SCAN_SIM)
+
+# Four-state reset check of the RTL
+xcheck:
+	scripts/xcheck.sh rtl build/xcheck

@@ -63,4 +63,8 @@ table.
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
 
+The scan shift simulation and the reset check of the RTL are recorded in "Scan
+shift simulation and reset unknown check": all 17 chains of the placed block at
+commit 6305d66 shift correctly, and every control output is known from reset on.
+
 Areas are cell area with the macros (7,455 um2) included.

@@ -10,30 +10,15 @@ period_ns=0.9775
 mkdir -p "$power_dir"
 
 # Netlist from a database
-# Physical-only cells (taps, fill, decap) have no Liberty and no function, so they are left out.
 if [[ $netlist == *.odb ]]; then
-  NETLIST_DB=$netlist POWER_DIR=$power_dir openroad -no_init -no_splash -exit -threads 4 \
-    /dev/stdin > "$power_dir/netlist.log" 2>&1 <<'TCL'
-source flow/platform.tcl
-foreach lib [stdcell_libs TT] { read_liberty $lib }
-foreach lib $macro_libs { read_liberty $lib }
-read_db $::env(NETLIST_DB)
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[sta::find_liberty_cell [$master getName]] == "NULL"} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $::env(POWER_DIR)/netlist.v
-TCL
+  NETLIST_DB=$netlist NETLIST_V=$power_dir/netlist.v openroad -no_init -no_splash -exit -threads 4 \
+    scripts/write_netlist.tcl > "$power_dir/netlist.log" 2>&1
   netlist=$power_dir/netlist.v
 fi
 [[ -s $netlist ]] || { echo "power_sim: netlist $netlist missing or empty"; exit 1; }
 
 # Cell models
-POWER_DIR=$power_dir yosys -q -c scripts/power_cells.tcl
+CELL_DIR=$power_dir yosys -q -c scripts/cell_models.tcl
 
 # Gate-level model of the bench
 rm -rf "$power_dir/sim"

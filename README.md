@@ -61,7 +61,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-check, the sign-off command's function checks (lock, design,
+It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
 database. It takes about 35 minutes on 8 cores.
@@ -69,7 +69,9 @@ database. It takes about 35 minutes on 8 cores.
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`,
 `finish` (each restarts from the stage whose inputs changed), `make check-floorplan`,
 `make power NETLIST=build/flow/place.odb` (the power script: idle, four and 16 channels at
-TT from gate-level runs of the bench), `make bench`, `make cases` (regenerates the test
+TT from gate-level runs of the bench), `make scan-sim NETLIST_DB=build/flow/place.odb` (the
+scan shift simulation of every chain), `make xcheck` (the four-state reset check of the RTL in
+Icarus), `make bench`, `make cases` (regenerates the test
 cases from the reference model) and `make signoff` (the whole sign-off run on the finished
 layout). `THREADS` pins the thread count (default 4).
 
@@ -87,9 +89,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. No kit file is copied into the reposit
 | model/ | the bit-exact reference model and the test case generator |
 | tests/cases/ | test cases written by the model (generated, do not edit) |
 | tests/power/ | the harness that dumps activity for the power script |
+| tests/scan/, tests/xcheck/ | the benches of the scan shift simulation and the reset check |
 | constraints/ | the SDC for both modes |
 | flow/ | the Yosys and OpenROAD scripts, one per stage |
-| scripts/ | the floorplan check and the power script |
+| scripts/ | the floorplan check, the power script, the scan shift simulation and the reset check |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and the layout picture |
