@@ -70,8 +70,9 @@ data gate held open.
        registers are ungated.
      - core_reset: ``rst_n`` mid-packet with ``axis_tready`` low, transfer in
        the first cycle after, and the four-state run
-     - core_reset passed (bench, RTL). Open: the four-state run is still to
-       be done.
+     - core_reset passed (bench, RTL). The four-state run in Icarus finds
+       every control output known from the second edge of reset on (record
+       Scan shift simulation and reset unknown check).
    * - R4
      - high
      - Without a frame marker, a reset between a header and its data makes the
