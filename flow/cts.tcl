@@ -25,6 +25,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates
+# Synthesis maps every gate to ICGx1 in RVT. The tree builder then puts most of a gate's
+# subtree delay in the gate itself, so each gate becomes the stronger ICGx2 in LVT, which has
+# the same function and pins.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # Tree
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
@@ -77,6 +88,149 @@ foreach {iterm root} $macro_clock_pins {
   $iterm connect $best
   lappend report_lines "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+
+# Latency balance
+# The tree builder pads the branches to the small tap gates with more delay than their
+# subtrees lack, so their registers came about 100 ps after the rest. Its padding buffers are
+# removed, latest branch first, wherever every register below stays above the earliest one,
+# and then each gate whose registers all arrive early gets buffers ahead of its clock pin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc register_latencies {} {
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set latencies [[sta::sta_to_db_inst [$pin instance]] getName] [expr {1e12 * [dict get $corners ss]}]
+  }
+  return $latencies
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get $arrival clk ss]}]
+}
+
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc earliest_below {latencies names} {
+  set earliest 1e9
+  foreach name $names {
+    if {[dict exists $latencies $name]} {
+      set earliest [expr {min($earliest, [dict get $latencies $name])}]
+    }
+  }
+  return $earliest
+}
+
+proc latest_below {latencies names} {
+  set latest -1e9
+  foreach name $names {
+    if {[dict exists $latencies $name]} {
+      set latest [expr {max($latest, [dict get $latencies $name])}]
+    }
+  }
+  return $latest
+}
+
+set latencies [register_latencies]
+set floor [expr {[tcl::mathfunc::min {*}[dict values $latencies]] + 5.0}]
+set padding {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    set delay [expr {[pin_arrival [$inst getFirstOutput]] - [pin_arrival [$inst findITerm A]]}]
+    lappend padding [list [$inst getName] $delay [registers_below [[$inst getFirstOutput] getNet]]]
+  }
+}
+set removed {}
+while {1} {
+  set chosen ""
+  set chosen_earliest 0
+  foreach entry $padding {
+    lassign $entry name delay below
+    if {$name in $removed} {
+      continue
+    }
+    set earliest [earliest_below $latencies $below]
+    if {$earliest - $delay >= $floor && $earliest > $chosen_earliest} {
+      set chosen $entry
+      set chosen_earliest $earliest
+    }
+  }
+  if {$chosen eq ""} {
+    break
+  }
+  lassign $chosen name delay below
+  lappend removed $name
+  foreach register $below {
+    if {[dict exists $latencies $register]} {
+      dict set latencies $register [expr {[dict get $latencies $register] - $delay}]
+    }
+  }
+}
+# remove_buffers with no argument strips every buffer in the design, the tree included.
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+estimate_parasitics -placement
+
+set latencies [register_latencies]
+set ceiling [tcl::mathfunc::max {*}[dict values $latencies]]
+set pad_delay 0.0
+foreach entry $padding {
+  set pad_delay [expr {$pad_delay + [lindex $entry 1] / [llength $padding]}]
+}
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set added 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set below [registers_below [[$inst findITerm GCLK] getNet]]
+  set latest [latest_below $latencies $below]
+  if {$latest < 0} {
+    continue
+  }
+  set count [expr {int(($ceiling - $latest) / $pad_delay)}]
+  set gate_clock [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master clkpad_$added]
+    set pad_net [odb::dbNet_create $block clkpad_net_$added]
+    $pad_net setSigType CLOCK
+    [$buffer findITerm A] connect [$gate_clock getNet]
+    [$buffer findITerm Y] connect $pad_net
+    $gate_clock disconnect
+    $gate_clock connect $pad_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+lappend report_lines "padding buffers removed [llength $removed], added ahead of gates $added"
 
 detailed_placement
 estimate_parasitics -placement

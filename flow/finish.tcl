@@ -10,9 +10,13 @@ set_flow_parasitics
 set block [ord::get_db_block]
 
 # Fill
-# Only the plain fillers: the decap cells carry M1 shapes that can break spacing to wires
-# that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers in every threshold flavour, because a gap takes the implant of its neighbours.
+# The decap cells are left out: their M1 shapes can break spacing to the routed wires.
+set fillers {}
+foreach {vt tag} $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 
 # Checks

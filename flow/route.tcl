@@ -26,6 +26,23 @@ tee -quiet -append -file $report_file {report_wns -max}
 tee -quiet -append -file $report_file {report_tns -max}
 tee -quiet -append -file $report_file {report_worst_slack -min}
 tee -quiet -append -file $report_file {report_tns -min}
+
+# Repair on global-route parasitics
+# The routes change wire loads by tens of picoseconds against placement estimates, so setup
+# is repaired again and the changed nets rerouted. Hold is left to the sign-off parasitics:
+# its repair under incremental routing took over ten minutes for 1,700 endpoints.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+tee -quiet -append -file $report_file {puts "\nAfter repair at global route"}
+tee -quiet -append -file $report_file {report_wns -max}
+tee -quiet -append -file $report_file {report_tns -max}
+tee -quiet -append -file $report_file {report_worst_slack -min}
+tee -quiet -append -file $report_file {report_tns -min}
 tee -quiet -append -file $report_file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -append -file $report_file {report_checks -path_delay max -corner ss -group_path_count 3}
 tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
@@ -36,8 +53,7 @@ tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff 
 tee -quiet -append -file $report_file {check_antennas}
 
 # Detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
 
 [odb::dbStringProperty_find $block flow_stage] setValue route
 write_db $build_dir/route.odb
