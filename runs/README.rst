@@ -59,6 +59,16 @@ table.
      - not run
      - 18,288
      - Placement after the pipeline fixes
+   * - route-1
+     - 5c3f6f6
+     - global route
+     - 0 (SS, propagated clocks)
+     - 0
+     - -48
+     - 0
+     - not run
+     - 19,972 (after the tree)
+     - Clock tree and global routing, first pass
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.

@@ -17,13 +17,14 @@ and the rest of the logic above them.
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/README.rst)) and the RTL commit they come
-from. The block is not signed off: the design has not yet been routed, so the figures below
-stop at placement.
+from. The block is not signed off: it has been taken through the clock tree and global
+routing, and detailed routing, GDS and the whole sign-off run are still to come.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +47 ps placed, ideal clocks | place-2, 5c3f6f6 |
-| hold at SS and FF | slack >= 0 | not measured yet (no clock tree) | |
+| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | 0 ps after the tree and at global route (+47 ps placed, ideal clocks) | route-1, place-2, 5c3f6f6 |
+| hold at SS and FF | slack >= 0 | -48 ps at FF at global route, 3.8 ns in total | route-1, 5c3f6f6 |
+| clock tree | | clk insertion 461 ps mean at SS, register skew 78 ps; SRAM clock pins within the register spread | route-1, 5c3f6f6 |
 | ring clock, 10 ns | slack >= 0 | more than 4.8 ns of slack, placed | place-2, 5c3f6f6 |
 | modes `func` and `shift` | both constrained | early sign-off passes sdc, constrained and exceptions in both modes | CI, f4d4872 |
 | outline | 1.4 : 1 at 48% | core 229.4 x 163.9 um, 48.0% | place-2, 5c3f6f6 |
@@ -50,10 +51,17 @@ Open:
 - Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. The six survivors
   change no port and the tool's equivalence proofs time out on this design; the row is in
   [signoff/pending](signoff/pending).
-- Clock tree, routing, fill and GDS, and with them hold, IR drop, DRC, LVS, the final power
-  figures and the whole sign-off run.
+- Detailed routing, antenna repair, fill and GDS, the hold repair that global routing left
+  (-48 ps), and with them IR drop, DRC, LVS, the final power figures and the whole sign-off
+  run. The clock tree and global routing are done (route-1, no overflow).
 - The independent review of the architecture changes is recorded in
   [doc/design_review.rst](doc/design_review.rst) (R18, R19).
+
+## RTL freeze
+
+The RTL is frozen at commit 297a287. The clock tree and global routing called for no RTL
+change. From here an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Building and testing
 
