@@ -3,7 +3,7 @@ Trial synthesis and FINE_TAPS
 =================================
 
 The first synthesis of the whole RTL was run with ``FINE_TAPS`` at its planned
-value of 56, to size the tap array against the plan's estimate of about 50,000
+value of 56, to size the tap array against the estimate of about 50,000
 cells. It came out far above it, so ``FINE_TAPS`` was set to 40, the lowest
 value the specification accepts and the one nearest 50,000 cells.
 
@@ -40,11 +40,11 @@ From the Yosys log at 56 taps::
     13273 3.87E+03   DFFHQNx1_ASAP7_75t_L
      8557  374.283   INVx1_ASAP7_75t_R
 
-Each fine tap costs about 950 cells, so the plan's 28,000 cells for the tap
+Each fine tap costs about 950 cells, so the estimate of 28,000 cells for the tap
 array and the 50,000 total were optimistic. Two causes stand out. ASAP7
 flip-flops with a scan twin have only an inverted output, which adds an
 inverter to most of the 13,000 flops. The drain buffer, the totals pipeline
-and the configuration copies hold about 6,000 flops that the plan's unit
+and the configuration copies hold about 6,000 flops that the unit
 estimates did not count.
 
 A later check showed that the synthesis script itself adds about 15,800 cells
@@ -56,6 +56,6 @@ from the 1,415 data flops that still had one (the configuration copies) saved
 only 317 cells, because on an inverted-output flop the reset turns the input
 inverter into a NAND2 and costs almost nothing.
 
-What is still open: the design is at 72,731 cells against the plan's 50,000
+What is still open: the design is at 72,731 cells against the estimated 50,000
 (the specification's ceiling is 100,000). The synthesis script is the next
 area step.
