@@ -11,7 +11,7 @@ registers are in [doc/interface.rst](doc/interface.rst).
 ![Placed layout (run place-2)](runs/place.png)
 
 The picture is the placed block of run place-2: the sample RAM on the west edge, the state
-RAM south of centre, the four totals banks in facing pairs on the south-east, the tap array
+RAM west of centre on the south edge, the four totals banks in facing pairs on the south-east, the tap array
 and the rest of the logic above them.
 
 ## Targets and results
@@ -44,7 +44,9 @@ routing, and detailed routing, GDS and the whole sign-off run are still to come.
 Closed: the whole RTL at full size with `FINE_TAPS` 40 (set from the trial synthesis), the
 reference model and its cases, the testbench's eleven runs on RTL, line and branch coverage
 above 90%, the constraints for both modes, and the flow through placement with the
-floorplan, power grid, scan chains and the M7 reservation checked.
+floorplan, power grid, scan chains and the M7 reservation checked. The two architecture
+changes made with the RTL (the rotation broadcast and the axis-only fine taps) were reviewed
+independently and are in [doc/design_review.rst](doc/design_review.rst) as R18 and R19.
 
 Open:
 
@@ -54,8 +56,6 @@ Open:
 - Detailed routing, antenna repair, fill and GDS, the hold repair that global routing left
   (-48 ps), and with them IR drop, DRC, LVS, the final power figures and the whole sign-off
   run. The clock tree and global routing are done (route-1, no overflow).
-- The independent review of the architecture changes is recorded in
-  [doc/design_review.rst](doc/design_review.rst) (R18, R19).
 
 ## RTL freeze
 
@@ -72,7 +72,7 @@ The test command, which CI runs, is
 It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. It takes about 35 minutes on 8 cores.
+database. It took 24 minutes on this machine's 15 cores.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`,
 `finish` (each restarts from the stage whose inputs changed), `make check-floorplan`,
