@@ -38,6 +38,12 @@ M2 carries 48% of its capacity, M3 39%, M7 2%; there is no overflow on any
 layer, including the bank channels. Setup stays met after repair at global
 route. Hold at FF is -48 ps worst and -3.8 ns in total.
 
+Detailed routing was started at 8 threads on the globally routed database.
+Its first iteration reported ``Completing 60% with 10003 violations`` 35
+minutes in and had not moved on half an hour later, with the router holding
+about 31 GB; it was still running when this record was written, so no DRC
+count is given.
+
 Not finished in this pass: detailed routing, antenna repair, fill, GDS, the
 ECO for the remaining hold misses, and the whole sign-off run. Slew misses of
 up to 37 ps remain on a few clock gate enables.
