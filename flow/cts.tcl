@@ -26,9 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates
-# Synthesis maps every gate to ICGx1 in RVT. The tree builder then puts most of a gate's
-# subtree delay in the gate itself, so each gate becomes the stronger ICGx2 in LVT, which has
-# the same function and pins.
+# Synthesis maps every gate to ICGx1 in RVT, whose delay at SS set the latest branches of the
+# tree. Each gate becomes ICGx2 in LVT, which has the same function and pins.
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

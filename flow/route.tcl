@@ -29,8 +29,9 @@ tee -quiet -append -file $report_file {report_tns -min}
 
 # Repair on global-route parasitics
 # The routes change wire loads by tens of picoseconds against placement estimates, so setup
-# is repaired again and the changed nets rerouted. Hold is left to the sign-off parasitics:
-# its repair under incremental routing took over ten minutes for 1,700 endpoints.
+# is repaired again and the changed nets rerouted. Hold is not repaired here, because its
+# repair under incremental routing ran for over ten minutes on 1,700 endpoints, so what
+# remains is left to an ECO on the extracted parasitics.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
@@ -61,7 +62,7 @@ write_db $build_dir/route.odb
 set drc_file [open $build_dir/reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
-tee -quiet -append -file $report_file {puts "\nDetailed route: $violations violations"}
+tee -quiet -append -file $report_file [list puts "\nDetailed route: $violations violations"]
 
 # Timing on extracted parasitics, one SPEF read for each corner
 define_process_corner -ext_model_index 0 X

@@ -47,3 +47,18 @@ count is given.
 Not finished in this pass: detailed routing, antenna repair, fill, GDS, the
 ECO for the remaining hold misses, and the whole sign-off run. Slew misses of
 up to 37 ps remain on a few clock gate enables.
+
+Later in the same pass detailed routing finished after 2 h 17 min with 0
+violations (24,046 after the first iteration), and ``make finish`` wrote the
+final database and GDS (picture ``final.png``). The whole sign-off run on it
+(3,262 s) ended::
+
+    SIGNOFF FAIL kirkbean_corr (not signed off): 22 passed; failed: crossings, ir, slack, clocks, electrical, record; open: mutants
+    setup_slack_ns=0.015917 hold_slack_ns=-0.10008 power_mw=43.759
+
+Setup, equivalence, LVS, DRC, routing, placement, grid, power and gate-level
+simulation pass. Open: hold (-45 ps at FF in func on 371 endpoints, -100 ps
+in shift from scan_in[6]), removal of rst_n in shift (-56 ps), 50 clock pins
+over the 60 ps slew limit at TT, 65 signal slew misses, 39 unbuffered ports,
+static IR drop 5.1% against 2%, 1,006 crossings without a [[crossing]] entry,
+and no runs/signoff.csv row yet. These are not yet rows in signoff/pending.
