@@ -14,6 +14,9 @@ set_flow_parasitics
 estimate_parasitics -placement
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 unset_case_analysis $test_inputs
+# Every port that switches gets a buffer of its own beside its pin, which sign-off's
+# electrical check asks for; the clock ports are left to the tree's root buffers.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 if {$mode eq "func"} {
   set_case_analysis 0 $test_inputs

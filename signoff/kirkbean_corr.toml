@@ -40,3 +40,62 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# Clock-domain crossings between clk and ring_clk (specification, "Clocks and resets" and
+# "Configuration"). Every control bit crosses through a two-stage sync_cell.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_shadow.commit_request", "u_config_shadow.access_request",
+        "u_config_shadow.irq_clear_request", "u_config_shadow.reset_seen",
+        "u_config_shadow.status_acknowledge", "u_config_core.commit_acknowledge",
+        "u_config_core.access_acknowledge", "u_config_core.irq_clear_acknowledge",
+        "u_config_core.core_alive", "u_config_core.status_request"]
+reason = "four-phase request and acknowledge levels of the commit, access, interrupt-clear and status handshakes, and the core-alive and reset-seen levels; each is a register output held until the other side answers"
+
+# Words held by the handshakes: the receiving side loads them only on the synchronised
+# request or acknowledge, and the sending side holds them until the handshake returns.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_shadow.weight", "u_config_shadow.shadow_blocks",
+        "u_config_shadow.shadow_config_number", "u_config_shadow.shadow_shift",
+        "u_config_shadow.shadow_enable", "u_config_shadow.shadow_run"]
+to = ["u_config_core.committed_*", "u_config_core.cfg_enable*", "u_config_core.cfg_run*"]
+reason = "staged configuration, held by the ring side from commit_request until commit_acknowledge returns; the core loads it on the synchronised commit_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_shadow.access_address", "u_config_shadow.access_write",
+        "u_config_shadow.access_data"]
+to = ["u_config_core.acc_addr*", "u_config_core.acc_write*", "u_config_core.acc_wdata*"]
+reason = "register access word, held by the ring side from access_request until access_acknowledge returns; the core loads it on the synchronised access_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.acc_rdata", "u_config_core.access_refused"]
+to = ["u_config_shadow.access_data*", "u_ring_node.access_done_flag*",
+      "u_ring_node.access_error_flag*"]
+reason = "access read data and refusal, held by the core while access_acknowledge is high; the ring side loads them on the synchronised access_acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.status_timing", "u_config_core.status_start_epoch",
+        "u_config_core.status_overrun_total", "u_config_core.status_irq",
+        "u_config_core.status_epoch_count", "u_config_core.status_drop_total"]
+to = ["u_config_shadow.*_seen*"]
+reason = "status words, loaded by the core only while status_request and the synchronised status_acknowledge are both low and held from status_request until the acknowledge returns; the ring side loads them on the synchronised status_request"
+
+# Resets: the raw resets assert asynchronously and release through two-stage reset
+# synchronisers. In shift the synchronisers are bypassed by scan_mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released by the two-stage core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync_ring.stage1", "u_reset_sync_ring.stage2"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released by the two-stage ring reset synchroniser"
