@@ -476,7 +476,7 @@ set status [catch {
     set end ""
     set problem ""
     while {$length <= 100000} {
-      set loads [scan_loads $net 6]
+      set loads [scan_loads $net 64]
       if {[llength $loads] != 1} {
         set problem "[llength $loads] scan loads after [expr {$tail eq "" ? "scan_in" : [$tail getName]}]"
         break
