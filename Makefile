@@ -83,15 +83,17 @@ clean-flow:
 
 # Clock tree, routing and finish
 PYTHON_EXE ?= python3
-CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/platform.tcl $(SDC),,cts)
+CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/scan_reorder.tcl flow/platform.tcl $(SDC),,cts)
 ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/platform.tcl $(SDC),,route)
+ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/platform.tcl $(SDC),,eco)
 FINISH_STAMP := $(call input_stamp,flow/finish.tcl flow/platform.tcl $(SDC),,finish)
 GDS_STAMP := $(call input_stamp,flow/stream_gds.py,,gds)
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(CTS_STAMP)
@@ -100,11 +102,28 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(CTS_STAMP)
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(ROUTE_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(FINISH_STAMP)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_STAMP)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(FINISH_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(GDS_STAMP)
 	$(TIMED) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log
+
+# Hand-off views of the finished block: Liberty at SS, TT and FF (a session each), the LEF
+# abstract, the netlist and the constraints of both modes as timed; the GDS and SPEF are the
+# finish stage's
+VIEWS ?= build/views
+.PHONY: views
+views: $(BUILD)/final.odb $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	VIEW_CORNER=tt VIEW_MODE=shift VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/views_shift.log flow/views.tcl > /dev/null
+	cp $(BUILD)/final.gds $(VIEWS)/kirkbean_corr.gds
+	cp $(BUILD)/final.spef $(VIEWS)/kirkbean_corr.spef
 
 # Standard-cell power at TT from gate-level runs of the bench
 NETLIST ?= $(BUILD)/place.odb

@@ -11,6 +11,9 @@ Ports and registers are specified in the interface description.
 Views
 =====
 
+``make views`` writes the views of the finished block into ``build/views``;
+none of them is kept in the repository.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -18,19 +21,29 @@ Views
    * - View
      - Notes
    * - GDS
-     - the routed macro
+     - the routed macro with fill, streamed with the platform's layer map
    * - LEF abstract
-     - pins, M1 to M7 obstructions with the reserved M7 stripes left open,
-       supply pins on the M9 straps
-   * - Liberty, SS and FF
-     - timing models of the macro. Paths through the SRAM macros rest on
-       typical-only SRAM views and are estimates.
+     - pins, M1 to M7 obstructions, supply pins on the M9 straps. The abstract
+       is written by OpenROAD's ``write_abstract_lef`` with occupied layers
+       bloated; whether it leaves the reserved M7 stripes open has not been
+       read yet.
+   * - Liberty, SS, TT and FF
+     - timing models of the macro in ``func``, each written in a timing session
+       of its own so that the fast view does not take slow delays. The clock
+       ports are driven by ``BUFx24_ASAP7_75t_L`` in the model, the
+       strongest buffer, so that the port's driving cell is not counted into
+       every arc. Paths through the SRAM macros rest on typical-only SRAM
+       views and are estimates.
    * - Netlist
-     - scan-inserted, 17 chains
+     - scan-inserted, 17 chains, from the final database
    * - SPEF
-     - extracted parasitics of the macro
+     - extracted parasitics of the macro from OpenROAD's extractor (sign-off
+       extracts its own)
    * - SDC
-     - one file per mode, ``func`` and ``shift``
+     - one file per mode, ``func`` and ``shift``, written by the timer from the
+       project's constraints after the tree: the port budgets name the
+       register clock pin whose arrival they count from, so they serve the
+       macro's own netlist, not a black-box abstract
 
 Clocks and resets
 =================

@@ -1,0 +1,135 @@
+# ECO on the routed block: slew, setup and hold repaired on extracted parasitics, then an
+# incremental global route and a detailed route of the nets that changed
+source flow/platform.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+read_timing_views
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_flow_parasitics
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires, one SPEF read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_in.spef
+read_spef -corner ss $build_dir/eco_in.spef
+read_spef -corner ff $build_dir/eco_in.spef
+
+set report_file $build_dir/reports/eco.txt
+proc eco_report {title} {
+  global report_file
+  tee -quiet -append -file $report_file [list puts "\n$title"]
+  tee -quiet -append -file $report_file {report_wns -max}
+  tee -quiet -append -file $report_file {report_tns -max}
+  tee -quiet -append -file $report_file {report_worst_slack -min}
+  tee -quiet -append -file $report_file {report_tns -min}
+  tee -quiet -append -file $report_file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
+close [open $report_file w]
+eco_report "Routed, extracted (func, test controls held)"
+
+# Each net's pins and their places, to find the nets that the repair changes
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+
+# Repair
+# Slew and capacitance first, then setup at SS in func, then hold at FF: in func with the
+# test controls free, so that the scan shift hops are timed too, and then in shift, where the
+# raw resets reach the reset synchronisers with a removal check. Cells that were there keep
+# their places; only new and resized cells are legalised.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set instance_count [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+unset_case_analysis $test_inputs
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_case_analysis 0 $test_inputs
+set ::SIGNOFF_MODE shift
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set ::SIGNOFF_MODE func
+read_sdc $sdc_file
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set added [expr {[llength [$block getInsts]] - $instance_count}]
+
+# The wires of every net whose pins changed or moved are taken off, and the router lays them
+# again from the incremental global route.
+set after [net_signatures $block]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+tee -quiet -append -file $report_file [list puts "\nECO: $added instances added, $rerouted nets rerouted"]
+
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+set drc_file [open $build_dir/reports/eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+tee -quiet -append -file $report_file [list puts "Detailed route after the ECO: $violations violations"]
+if {$violations > 0} {
+  error "detailed route after the ECO left $violations violations"
+}
+
+[odb::dbStringProperty_find $block flow_stage] setValue eco
+write_db $build_dir/eco.odb
+
+# Timing on the new extraction
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef -corner ss $build_dir/eco.spef
+read_spef -corner ff $build_dir/eco.spef
+eco_report "After the ECO, extracted (func)"
+tee -quiet -append -file $report_file {report_checks -path_delay max -corner ss -group_path_count 3}
+tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
+set ::SIGNOFF_MODE shift
+read_sdc $sdc_file
+eco_report "After the ECO, extracted (shift)"
+tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
