@@ -74,14 +74,19 @@ bench, mutants, coverage), the flow through global placement with its constraint
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
 database. It took 24 minutes on this machine's 15 cores.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `route`,
-`finish` (each restarts from the stage whose inputs changed), `make check-floorplan`,
-`make power NETLIST=build/flow/place.odb` (the power script: idle, four and 16 channels at
-TT from gate-level runs of the bench), `make scan-sim NETLIST_DB=build/flow/place.odb` (the
+Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
+`route`, `eco`, `finish` (each restarts from the stage whose inputs changed; `eco` repairs
+slew, setup and hold on the extracted routed block and routes the changed nets again),
+`make views` (the hand-off views: Liberty at SS, TT and FF, LEF abstract, netlist, SPEF,
+GDS and the constraints of both modes, in build/views), `make check-floorplan`,
+`make power NETLIST=build/flow/final.odb` (the power script: idle, four and 16 channels at
+TT from gate-level runs of the bench), `make scan-sim NETLIST_DB=build/flow/final.odb` (the
 scan shift simulation of every chain), `make xcheck` (the four-state reset check of the RTL in
 Icarus), `make bench`, `make cases` (regenerates the test
 cases from the reference model) and `make signoff` (the whole sign-off run on the finished
-layout). `THREADS` pins the thread count (default 4).
+layout, then the project's own scripts on it). `THREADS` pins the thread count (default 4).
+build/ may be a link to a folder outside the checkout; every result is rebuilt from the
+committed files by `make signoff`.
 
 Tools the project needs, as installed on the build machine: `signoff` (the sign-off
 command; only its SIGNOFF PASS signs the block off), Yosys with `read_slang`, OpenROAD
