@@ -85,7 +85,7 @@ clean-flow:
 PYTHON_EXE ?= python3
 CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/scan_reorder.tcl flow/platform.tcl $(SDC),,cts)
 ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/platform.tcl $(SDC),,route)
-ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/platform.tcl $(SDC),,eco)
+ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/platform.tcl $(SDC),,eco)
 FINISH_STAMP := $(call input_stamp,flow/finish.tcl flow/platform.tcl $(SDC),,finish)
 GDS_STAMP := $(call input_stamp,flow/stream_gds.py,,gds)
 
@@ -104,6 +104,7 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(ROUTE_STAMP)
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(FINISH_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null

@@ -1,5 +1,5 @@
-# ECO on the routed block: slew, setup and hold repaired on extracted parasitics, then an
-# incremental global route and a detailed route of the nets that changed
+# ECO on the routed block: slew, setup and hold repaired on extracted parasitics, and an
+# incremental global route of the nets that changed; eco_route.tcl routes the block again
 source flow/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 
@@ -89,47 +89,29 @@ foreach inst [$block getInsts] {
 }
 set added [expr {[llength [$block getInsts]] - $instance_count}]
 
-# The wires of every net whose pins changed or moved are taken off, and the router lays them
-# again from the incremental global route.
+# Detailed routing of only the changed nets, with the other wires kept, crashed twice in
+# the router (signal 11, once with and once without parasitics loaded). Every signal wire is
+# taken off instead, and the router lays the whole block again from the incremental global
+# route, as in the route stage.
 set after [net_signatures $block]
-set rerouted 0
+set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-tee -quiet -append -file $report_file [list puts "\nECO: $added instances added, $rerouted nets rerouted"]
+tee -quiet -append -file $report_file [list puts "\nECO: $added instances added, $changed nets changed"]
 
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-set drc_file [open $build_dir/reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc_file]]
-close $drc_file
-tee -quiet -append -file $report_file [list puts "Detailed route after the ECO: $violations violations"]
-if {$violations > 0} {
-  error "detailed route after the ECO left $violations violations"
-}
-
-[odb::dbStringProperty_find $block flow_stage] setValue eco
-write_db $build_dir/eco.odb
-
-# Timing on the new extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef -corner ss $build_dir/eco.spef
-read_spef -corner ff $build_dir/eco.spef
-eco_report "After the ECO, extracted (func)"
-tee -quiet -append -file $report_file {report_checks -path_delay max -corner ss -group_path_count 3}
-tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
-set ::SIGNOFF_MODE shift
-read_sdc $sdc_file
-eco_report "After the ECO, extracted (shift)"
-tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
+# The detailed route runs in a session of its own (eco_route.tcl) on this database and its
+# guides, without the parasitics of both corners, which took this session to 40 GB.
+write_guides $build_dir/eco.guide
+write_db $build_dir/eco_repair.odb
