@@ -52,7 +52,8 @@ proc net_signatures {block} {
 set before [net_signatures $block]
 
 # Repair
-# Slew and capacitance first, then setup at SS in func, then hold at FF: in func with the
+# Slew and capacitance first, with the test controls free, because repair_design leaves
+# constant nets alone and the scan enable nets would keep their slew misses; then setup at SS in func, then hold at FF: in func with the
 # test controls free, so that the scan shift hops are timed too, and then in shift, where the
 # raw resets reach the reset synchronisers with a removal check. Cells that were there keep
 # their places; only new and resized cells are legalised.
@@ -62,15 +63,18 @@ foreach inst [$block getInsts] {
 }
 set instance_count [llength [$block getInsts]]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+unset_case_analysis $test_inputs
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_inputs
+repair_timing -setup -setup_margin 5
 unset_case_analysis $test_inputs
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 $test_inputs
 set ::SIGNOFF_MODE shift
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en scan_mode}]
+clear_func_reset_exceptions
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set ::SIGNOFF_MODE func
 read_sdc $sdc_file

@@ -44,5 +44,6 @@ tee -quiet -append -file $report_file {report_checks -path_delay max -corner ss 
 tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
 set ::SIGNOFF_MODE shift
 read_sdc $sdc_file
+clear_func_reset_exceptions
 eco_report "After the ECO, extracted (shift)"
 tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}

@@ -33,7 +33,10 @@ tee -quiet -append -file $report_file {report_tns -min}
 # repair under incremental routing ran for over ten minutes on 1,700 endpoints, so what
 # remains is left to an ECO on the extracted parasitics.
 global_route -start_incremental
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+unset_case_analysis $test_inputs
 repair_design
+set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
