@@ -83,9 +83,9 @@ clean-flow:
 
 # Clock tree, routing and finish
 PYTHON_EXE ?= python3
-CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/scan_reorder.tcl flow/platform.tcl $(SDC),,cts)
+CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl flow/platform.tcl $(SDC),,cts)
 ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/platform.tcl $(SDC),,route)
-ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/platform.tcl $(SDC),,eco)
+ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
 FINISH_STAMP := $(call input_stamp,flow/finish.tcl flow/platform.tcl $(SDC),,finish)
 GDS_STAMP := $(call input_stamp,flow/stream_gds.py,,gds)
 

@@ -1,5 +1,6 @@
 # Clock tree: the trunk to the clock gates, a tree under each gate, macros on the register tree
 source flow/platform.tcl
+source flow/modes.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_timing_views

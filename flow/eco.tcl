@@ -1,6 +1,7 @@
 # ECO on the routed block: slew, setup and hold repaired on extracted parasitics, and an
 # incremental global route of the nets that changed; eco_route.tcl routes the block again
 source flow/platform.tcl
+source flow/modes.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_timing_views

@@ -1,5 +1,6 @@
 # ECO, second part: detailed route of the nets that the repair changed, then timing
 source flow/platform.tcl
+source flow/modes.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_timing_views

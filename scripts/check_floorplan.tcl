@@ -161,6 +161,9 @@ set status [catch {
   set placed_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
   }
   set placed_utilisation [expr {100.0 * $placed_area / ([$core dx] * double([$core dy]))}]
@@ -340,23 +343,38 @@ set status [catch {
   # Routing layers: the flow's settings and nothing on M8 or M9 but supplies
   verdict [expr {$signal_layers eq {M2 M7} && [lindex $clock_layers 1] eq "M7"}] "routing layer settings" \
     "signal [join $signal_layers -], clock [join $clock_layers -]"
+  # Routed wires are read from a DEF of the block, because the wire shapes can't be walked
+  # from Tcl.
   set high {}
+  set routed 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-          continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-          lappend high [$net getName]
-          break
+  }
+  if {$routed} {
+    set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+      check_floorplan_[pid].def]
+    write_def $def_file
+    set def [open $def_file]
+    set in_nets 0
+    set net_name ""
+    while {[gets $def line] >= 0} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+      } elseif {[regexp {^END NETS} $line]} {
+        set in_nets 0
+      } elseif {$in_nets} {
+        regexp {^\s*- (\S+)} $line -> net_name
+        if {[regexp {(ROUTED|NEW) (M8|M9)\M} $line]} {
+          lappend high $net_name
         }
       }
     }
+    close $def
+    file delete $def_file
+    set high [lsort -unique $high]
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {

@@ -79,7 +79,7 @@ class Netlist:
         return bool(BUFFER.match(self.cell[inst]) or INVERTER.match(self.cell[inst])
                     or self.cell[inst] == "ASSIGN")
 
-    def through_buffers(self, net, depth=8):
+    def through_buffers(self, net, depth=64):
         """Loads of a net, seen through buffers and inverters, with the inversion count."""
         found = []
         for inst, pin in self.loads.get(net, []):
