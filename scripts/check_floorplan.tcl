@@ -467,7 +467,7 @@ set status [catch {
   set slvt 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
       continue
     }
     incr cells
