@@ -70,6 +70,17 @@ table.
      - 19,972 (after the tree)
      - Clock tree and global routing, first pass
 
+   * - route-2
+     - 297a287
+     - finished; whole sign-off run, FAIL
+     - +21.5 (extracted by sign-off)
+     - 0
+     - -3.6 (func), -110 (shift, SS)
+     - 0
+     - 0
+     - 19,346 (cell and macro area, sign-off)
+     - Second pass: grid at the edges, scan by leaf, the ECO
+
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
 

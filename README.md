@@ -8,58 +8,77 @@ Firmware configures it over a 100 MHz register ring. It is one flat hard macro i
 with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout (run place-2)](runs/place.png)
+![Routed layout (run route-2)](runs/final.png)
 
-The picture is the placed block of run place-2: the sample RAM on the west edge, the state
-RAM west of centre on the south edge, the four totals banks in facing pairs on the south-east, the tap array
-and the rest of the logic above them.
+The picture is the routed block of run route-2: the sample RAM on the west edge, the state
+RAM west of centre on the south edge, the four totals banks in facing pairs on the
+south-east, the tap array and the rest of the logic above them. The placed block is in
+[runs/place.png](runs/place.png).
 
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/README.rst)) and the RTL commit they come
-from. The block is not signed off: it has been taken through the clock tree and global
-routing, and detailed routing, GDS and the whole sign-off run are still to come.
+from. The block is not signed off. Its last whole sign-off run (run route-2, RTL 297a287,
+flow scripts of commit fc64f20) gave SIGNOFF FAIL with 24 checks passed, slack, clocks and
+electrical failed and mutants open; every miss is a row in [signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | 0 ps after the tree and at global route (+47 ps placed, ideal clocks) | route-1, place-2, 5c3f6f6 |
-| hold at SS and FF | slack >= 0 | -48 ps at FF at global route, 3.8 ns in total | route-1, 5c3f6f6 |
-| clock tree | | clk insertion 461 ps mean at SS, register skew 78 ps; SRAM clock pins within the register spread | route-1, 5c3f6f6 |
-| ring clock, 10 ns | slack >= 0 | more than 4.8 ns of slack, placed | place-2, 5c3f6f6 |
-| modes `func` and `shift` | both constrained | early sign-off passes sdc, constrained and exceptions in both modes | CI, f4d4872 |
-| outline | 1.4 : 1 at 48% | core 229.4 x 163.9 um, 48.0% | place-2, 5c3f6f6 |
-| pin sides | samples west, stream east, ring north | 253 pins, none misplaced | place-2, 5c3f6f6 |
-| layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, straps on M8 and M9 at 30.0 and 33.2 um | place-2, 5c3f6f6 |
-| M7 reservation | a third of the tracks | 7 stripes, 33.3% of the width, no supply inside | place-2, 5c3f6f6 |
-| SLVT share | at most 32% of cells | 11.8% | place-2, 5c3f6f6 |
-| static IR drop | at most 2% per rail | not measured yet (needs the routed grid) | |
-| idle power | at most 15% of full load | 5.6% (estimate, placed, no clock tree) | power-1, 5c3f6f6 |
-| four-channel power | at most 35% of full load | 29.6% (estimate, as above) | power-1, 5c3f6f6 |
-| burst | at most 140 cycles | 137 | bench workload, 5c3f6f6 |
-| channel switch | at most 12 cycles | 10 | bench workload, 5c3f6f6 |
-| size | about 50,000 cells (ceiling 100,000) | 72,417 cells placed, plus 5,400 taps | place-2, 5c3f6f6 |
+| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +21.5 ps (sign-off, extracted) | route-2, 297a287 |
+| hold, `func` | slack >= 0 | -3.6 ps at FF on one scan hop | route-2, 297a287 |
+| hold and removal, `shift` | slack >= 0 | -110 ps at SS on the scan inputs' first hops (16 endpoints); removal -15 ps at the reset synchronisers | route-2, 297a287 |
+| clock pin slew | at most 60 ps at TT | 141 ps worst, 88 of 12,442 pins over | route-2, 297a287 |
+| signal slew | Liberty's 320 ps | 449 ps worst, 65 pins over, all on scan enable nets | route-2, 297a287 |
+| clock tree | | clk insertion 454 ps mean at SS, register skew 70 ps after the tree | route-2, 297a287 |
+| ring clock, 10 ns | slack >= 0 | met (sign-off, both modes) | route-2, 297a287 |
+| modes `func` and `shift` | both constrained | sdc, constrained and exceptions pass in both modes | route-2, 297a287 |
+| clock-domain crossings | every crossing listed | 9 entries, all pass | route-2, 297a287 |
+| outline | 1.4 : 1 at 48% | core 229.4 x 163.9 um, 48.0% at floorplan, 51.9% placed | route-2, 297a287 |
+| pin sides | samples west, stream east, ring north | 253 pins, none misplaced | route-2, 297a287 |
+| layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, nothing above M7; straps on M8 and M9 at 30.0 and 33.2 um | route-2, 297a287 |
+| M7 reservation | a third of the tracks | 7 stripes, 33.3% of the width, no supply inside | route-2, 297a287 |
+| SLVT share | at most 32% of cells | 10.8% | route-2, 297a287 |
+| static IR drop | at most 2% per rail | 1.43% (10.0 mV) | route-2, 297a287 |
+| DRC, LVS, routing | clean | clean | route-2, 297a287 |
+| power, 16 channels | | 43.9 mW with macros (sign-off, TT); 28.6 mW standard cells (power script) | route-2, 297a287 |
+| idle power | at most 15% of full load | 13.8% (power script, TT, finished block) | route-2, 297a287 |
+| four-channel power | at most 35% of full load | 35.4%, missed (power script, as above) | route-2, 297a287 |
+| burst | at most 140 cycles | 137 | route-2, 297a287 |
+| channel switch | at most 12 cycles | 10 | route-2, 297a287 |
+| size | about 50,000 cells (ceiling 100,000) | 73,622 cells synthesised, 84,793 placed with taps, tree and repair | route-2, 297a287 |
 
 ## What is closed and what is open
 
-Closed: the whole RTL at full size with `FINE_TAPS` 40 (set from the trial synthesis), the
-reference model and its cases, the testbench's eleven runs on RTL, line and branch coverage
-above 90%, the constraints for both modes, and the flow through placement with the
-floorplan, power grid, scan chains and the M7 reservation checked. The two architecture
-changes made with the RTL (the rotation broadcast and the axis-only fine taps) were reviewed
-independently and are in [doc/design_review.rst](doc/design_review.rst) as R18 and R19.
+Closed: the whole RTL at full size with `FINE_TAPS` 40, the reference model and its cases,
+the testbench's eleven runs on RTL and on the synthesised and final netlists, line and
+branch coverage above 90%, the constraints for both modes, the crossings, and the layout
+through fill and GDS with DRC, LVS, routing, grid, IR drop and equivalence passing. The
+project's own scripts pass on the finished block except the power script's four-channel
+ratio.
 
-Open:
+Open, each a row in [signoff/pending](signoff/pending):
 
-- Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. The six survivors
-  change no port and the tool's equivalence proofs time out on this design; the row is in
-  [signoff/pending](signoff/pending).
-- Detailed routing, antenna repair, fill and GDS, the hold repair that global routing left
-  (-48 ps), and with them IR drop, DRC, LVS, the final power figures and the whole sign-off
-  run. The clock tree and global routing are done (route-1, no overflow).
+- Hold on the scan inputs' first hops in `shift` (-110 ps) and one scan hop in `func`
+  (-3.6 ps). The tree stage's and the ECO's hold repair add no delay on the scan input
+  port paths; delay chains at those pins are the next fix.
+- Removal at the reset synchronisers in `shift` (-15 ps) and the slew on the scan enable
+  nets (449 ps). Both came from the flow and are fixed in it (commits 8737420 and a171457),
+  but no routed block has been built with the fix yet.
+- Clock pin slew at TT (141 ps against 60). The tree stage holds clock nets to 70 ps at SS
+  on placement estimates, which is not enough once routed.
+- Four-channel power at 35.4% against 35%, with most of the idle power in the clock tree.
+- Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. The six
+  survivors gave port traces identical to the unmutated design's in every bench run and
+  in an extra run with 23 core resets, and the tool's equivalence proofs stop at 20 s of
+  CPU on this design, so the row's reason starts with 'tool:'. That port trace comparison
+  stands in for the proof; it was run outside the repository and is not committed.
+- A known weakness of the clock tree: the state RAM's capture branch arrives about 135 ps
+  after the register mean at FF, because the tree builder placed its first buffer on the
+  far side of the macro; the ECO's hold repair covers it.
 
 ## RTL freeze
 
-The RTL is frozen at commit 297a287. The clock tree and global routing called for no RTL
+The RTL is frozen at commit 297a287. The clock tree, routing and the ECO called for no RTL
 change. From here an RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
@@ -72,7 +91,7 @@ The test command, which CI runs, is
 It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. It took 24 minutes on this machine's 15 cores.
+database. It took 25 minutes on this machine's 15 cores.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
 `route`, `eco`, `finish` (each restarts from the stage whose inputs changed; `eco` repairs
