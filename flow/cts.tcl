@@ -407,7 +407,7 @@ set_case_analysis 0 $test_inputs
 # func's own repair found nothing to do.
 set ::SIGNOFF_MODE shift
 read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 clear_func_reset_exceptions
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 set ::SIGNOFF_MODE func
