@@ -184,9 +184,9 @@ Equivalence, RTL match, structure, gate-level simulation, DRC, LVS, routing,
 grid, placement, macros, power (43.9 mW), constraints, exceptions, goals and
 coverage pass. The mutants check stays open at 24 of 30.
 
-Three of the misses come from the flow. The first two are fixed in it after
-this block was built (commits 8737420 and a171457), not yet in a routed
-block, and the third is not fixed:
+Three of the misses come from the flow, and all three are fixed in it after
+this block was built (commits 8737420, a171457 and 871bfe1), not yet in a
+routed block:
 
 - The flow's shift hold repair read the shift constraints on top of func's,
   so func's bound from the raw resets to the reset synchronisers hid their
@@ -195,14 +195,21 @@ block, and the third is not fixed:
   placement parasitics.
 - repair_design in the route stage and the ECO ran with scan_en held at 0,
   and it leaves constant nets alone, so the scan enable nets kept their slew.
-- The hold misses on the scan inputs' first hops are port paths on which
-  repair_timing added no delay in either the tree stage or the ECO (its func
-  pass stopped at -106.7 ps on u_replica_gen.chip_count[2] SI). Explicit
-  delay chains at those pins are not in the flow yet.
+- The hold misses on the scan inputs' first hops came from the same reading
+  of the constraints: the shift constraints read on top of func's kept func's case analysis of 0 on
+  scan_in, so the shift repair saw no path from the scan inputs (scan_in[8]
+  to u_replica_gen.chip_count[2] SI shows no path that way and -147 ps with
+  scan_in free, on this block's own extraction). The func pass, where they
+  are free, cannot repair them, because their 4.5 ns input budget misses
+  func's setup. Fixed in the flow by commit 871bfe1.
 
-The clock slew misses (worst at the totals banks' read-data registers, whose
-leaf nets also carry the bank clock pins) show that the tree stage's 70 ps
-target on placement estimates is not enough once routed; not fixed yet.
+The clock slew misses are not fixed. The worst pin (141 ps at TT,
+u_totals_ram_0.read_data[112]) sits on a leaf net of the bank's capture
+clock whose buffer the tree builder placed at x = 140 um, west of bank 0,
+while its ten registers are at x = 161 to 163 um in the channel east of it,
+so the leaf wire crosses the macro. The state RAM's capture branch has the
+same fault. The tree stage's 70 ps target at SS, judged on placement
+estimates, did not see it.
 
 Own scripts on the finished block
 =================================

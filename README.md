@@ -59,11 +59,12 @@ ratio.
 Open, each a row in [signoff/pending](signoff/pending):
 
 - Hold on the scan inputs' first hops in `shift` (-110 ps) and one scan hop in `func`
-  (-3.6 ps). The tree stage's and the ECO's hold repair add no delay on the scan input
-  port paths; delay chains at those pins are the next fix.
-- Removal at the reset synchronisers in `shift` (-15 ps) and the slew on the scan enable
-  nets (449 ps). Both came from the flow and are fixed in it (commits 8737420 and a171457),
-  but no routed block has been built with the fix yet.
+  (-3.6 ps), removal at the reset synchronisers in `shift` (-15 ps) and the slew on the
+  scan enable nets (449 ps). The first three came from the flow's reading of the shift
+  constraints on top of func's, which kept func's case analysis on the scan inputs and
+  func's bound on the raw resets, and the last from repair_design leaving the held scan
+  enable nets alone. The flow is fixed (commits 8737420, a171457 and 871bfe1), but no routed
+  block has been built with the fixes yet.
 - Clock pin slew at TT (141 ps against 60). The tree stage holds clock nets to 70 ps at SS
   on placement estimates, which is not enough once routed.
 - Four-channel power at 35.4% against 35%, with most of the idle power in the clock tree.
