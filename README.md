@@ -58,13 +58,16 @@ ratio.
 
 Open, each a row in [signoff/pending](signoff/pending):
 
-- Hold on the scan inputs' first hops in `shift` (-110 ps) and one scan hop in `func`
-  (-3.6 ps), removal at the reset synchronisers in `shift` (-15 ps) and the slew on the
-  scan enable nets (449 ps). The first three came from the flow's reading of the shift
-  constraints on top of func's, which kept func's case analysis on the scan inputs and
-  func's bound on the raw resets, and the last from repair_design leaving the held scan
-  enable nets alone. The flow is fixed (commits 8737420, a171457 and 871bfe1), but no routed
-  block has been built with the fixes yet.
+- Hold on the scan inputs' first hops in `shift` (-110 ps), removal at the reset
+  synchronisers in `shift` (-15 ps) and the slew on the scan enable nets (449 ps). The
+  first two came from the flow's reading of the shift constraints on top of func's, which
+  kept func's case analysis on the scan inputs and func's bound on the raw resets, and the
+  last from repair_design leaving the held scan enable nets alone. The flow is fixed
+  (commits 8737420, a171457 and 871bfe1), but no routed block has been built with the
+  fixes yet.
+- Hold on one scan hop in `func` (-3.6 ps at FF). The ECO's func hold repair stopped at
+  -106.7 ps on a scan input path that it cannot mend in func; that this left the hop is
+  our reading of the log, not yet shown by a rerun.
 - Clock pin slew at TT (141 ps against 60). The tree stage holds clock nets to 70 ps at SS
   on placement estimates, which is not enough once routed.
 - Four-channel power at 35.4% against 35%, with most of the idle power in the clock tree.
