@@ -38,8 +38,61 @@ foreach inst [$block getInsts] {
 
 # Tree
 set tree_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable -obstruction_aware \
   -repair_clock_nets
+
+# Clock buffers far from their sinks
+# The tree builder's branch points can fall inside a macro, and legalisation then moves the
+# buffer to the nearest free row, which was 60 um from its sinks on the far side of the
+# state RAM and left a branch 135 ps late after routing. A tree buffer more than 15 um from
+# the centre of its sinks goes to that centre, unless the centre is inside a macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set buffers_moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) <= 15000} {
+    continue
+  }
+  set inside 0
+  foreach box $macro_boxes {
+    if {$centre_x >= [$box xMin] && $centre_x <= [$box xMax] && $centre_y >= [$box yMin] && $centre_y <= [$box yMax]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    $inst setLocation $centre_x $centre_y
+    incr buffers_moved
+  }
+}
 
 # Macros onto the register tree
 # A leaf net is one that a tree buffer drives and that reaches a register before any other
@@ -356,6 +409,7 @@ foreach inst [$block getInsts] {
   }
 }
 lappend report_lines "padding buffers removed [llength $removed], added ahead of gates $added"
+lappend report_lines "tree buffers moved to the centre of their sinks $buffers_moved"
 
 detailed_placement
 estimate_parasitics -placement
