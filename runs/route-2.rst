@@ -209,7 +209,12 @@ clock whose buffer the tree builder placed at x = 140 um, west of bank 0,
 while its ten registers are at x = 161 to 163 um in the channel east of it,
 so the leaf wire crosses the macro. The state RAM's capture branch has the
 same fault. The tree stage's 70 ps target at SS, judged on placement
-estimates, did not see it.
+estimates, did not see it. Commit 672eb74 moves every tree buffer that is
+more than 15 um from the centre of its sinks to that centre; on a run of the
+tree stage alone on this pass's placement it moved 117 buffers, put both
+faulty buffers beside their sinks, and cut the hold buffers to 7,450, while
+clk register skew rose from 69.9 to 85.6 ps at SS. That tree has not been
+routed.
 
 Own scripts on the finished block
 =================================

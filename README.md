@@ -68,17 +68,20 @@ Open, each a row in [signoff/pending](signoff/pending):
 - Hold on one scan hop in `func` (-3.6 ps at FF). The ECO's func hold repair stopped at
   -106.7 ps on a scan input path that it cannot mend in func; that this left the hop is
   our reading of the log, not yet shown by a rerun.
-- Clock pin slew at TT (141 ps against 60). The tree stage holds clock nets to 70 ps at SS
-  on placement estimates, which is not enough once routed.
+- Clock pin slew at TT (141 ps against 60). The worst pins hang on leaf buffers that the
+  tree builder placed across a macro from their registers. The tree stage now moves such
+  buffers to the centre of their sinks (commit 672eb74); on its own run that removed the
+  bank 0 and state RAM cases and cut hold buffers to 7,450, but it has not been routed.
 - Four-channel power at 35.4% against 35%, with most of the idle power in the clock tree.
 - Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. The six
   survivors gave port traces identical to the unmutated design's in every bench run and
   in an extra run with 23 core resets, and the tool's equivalence proofs stop at 20 s of
   CPU on this design, so the row's reason starts with 'tool:'. That port trace comparison
   stands in for the proof; it was run outside the repository and is not committed.
-- A known weakness of the clock tree: the state RAM's capture branch arrives about 135 ps
-  after the register mean at FF, because the tree builder placed its first buffer on the
-  far side of the macro; the ECO's hold repair covers it.
+- A known weakness of the clock tree of run route-2: the state RAM's capture branch
+  arrives about 135 ps after the register mean at FF, because the tree builder placed its
+  first buffer on the far side of the macro; the ECO's hold repair covers it, and the
+  buffer move above removes the cause in the next build.
 
 ## RTL freeze
 
