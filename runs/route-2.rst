@@ -5,7 +5,7 @@ Second pass: grid at the edges, scan by leaf, the ECO
 The whole flow was run again from synthesis (RTL commit 297a287, the frozen
 RTL) with the fixes that the first whole sign-off run (record "Clock tree and
 global routing, first pass") called for. Placement and the clock tree ran at 8
-threads, routing at 12. Timing in the flow is read at SS for setup and FF for
+threads, routing at 12, the ECO at 12 and 14. Timing in the flow is read at SS for setup and FF for
 hold, with 5% derates.
 
 Power grid
@@ -111,9 +111,12 @@ legalises only the new and resized cells::
     final |  0 |   11 | 0 | +0.0% |   10.000 |     0.000
     ECO: 844 instances added
 
-The func pass leaves scan-input misses that it cannot mend with the test
-controls free; sign-off's func holds scan_en at 0, which switches those
-checks off, and the shift pass then meets its margin on all of them.
+The func pass stops on paths from the scan inputs, which it cannot mend in
+func because their 4.5 ns input budget misses func's setup. The shift pass
+met its margin only because it did not see those paths at all: the shift
+constraints were read on top of func's, which hold scan_in at 0 (see
+Sign-off below). Sign-off's func also times the scan hops, and the one left
+at -3.6 ps is such a hop.
 
 Routing only the 1,411 changed nets, with the other wires kept, crashed the
 detailed router twice with signal 11 a few minutes in: once in the repair
