@@ -83,9 +83,9 @@ clean-flow:
 
 # Clock tree, routing and finish
 PYTHON_EXE ?= python3
-CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl flow/platform.tcl $(SDC),,cts)
+CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/clock_slew.tcl flow/scan_reorder.tcl flow/modes.tcl flow/platform.tcl $(SDC),,cts)
 ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/platform.tcl $(SDC),,route)
-ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
+ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
 FINISH_STAMP := $(call input_stamp,flow/finish.tcl flow/platform.tcl $(SDC),,finish)
 GDS_STAMP := $(call input_stamp,flow/stream_gds.py,,gds)
 
@@ -102,9 +102,12 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(CTS_STAMP)
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(ROUTE_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 
+# The ECO's detailed route keeps its own thread count, so that it repeats exactly whatever
+# the rest of the flow runs with.
+ECO_THREADS ?= 8
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
-	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null
+	$(TIMED) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(FINISH_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null

@@ -143,135 +143,23 @@ foreach {iterm root} $macro_clock_pins {
 }
 
 # Clock pin slew
-# Sign-off holds clock pins to 60 ps at TT. A clock gate's own output net, or a leaf net that
-# took a macro clock pin, can be slower than that with the sizes the tree builder chose, so
-# every clock net whose slowest sink is over the target at SS gets a stronger driver of the
-# same function, step by step, up to the largest of its kind; a net still over the target with
-# its driver at the largest size is split in two. A split loads the net above it, so the
-# passes repeat until no net is over.
+# A clock gate's own output net, or a leaf net that took a macro clock pin, can be slower than
+# sign-off allows with the sizes the tree builder chose.
+source flow/clock_slew.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set clock_slew_target 70.0
-set upsize_steps {
-  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-}
-proc clock_net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-# A net still over the target with its driver at the largest size is split: the sinks on
-# the far side of the net's longer extent go to a copy of the driver, with the same inputs,
-# placed at their centre.
-proc split_clock_net {block net index} {
-  set driver [[$net getFirstOutput] getInst]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  if {[llength $sinks] < 2} {
-    return 0
-  }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] clksplit_$index]
-  set copy_net [odb::dbNet_create $block clksplit_net_$index]
-  $copy_net setSigType CLOCK
-  foreach iterm [$driver getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      [$copy findITerm [$mterm getName]] connect $copy_net
-    } elseif {[$iterm getNet] ne "NULL"} {
-      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x [lindex $sink 1]
-    incr sum_y [lindex $sink 2]
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  return 1
-}
-set slew_upsized 0
-set slew_split 0
-for {set pass 0} {$pass < 12} {incr pass} {
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $upsize_steps $master] && $master ni {ICGx5_ASAP7_75t_L BUFx24_ASAP7_75t_L}} {
-      continue
-    }
-    if {[clock_net_slew $net] <= $clock_slew_target} {
-      continue
-    }
-    if {[dict exists $upsize_steps $master]} {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $upsize_steps $master]]
-      incr slew_upsized
-      incr changed
-    } elseif {[split_clock_net $block $net $slew_split]} {
-      incr slew_split
-      incr changed
-    }
-  }
-  if {$changed == 0} {
-    break
-  }
-  global_connect
-  estimate_parasitics -placement
-}
-
-set slew_left {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
-    set slew [clock_net_slew $net]
-    if {$slew > $clock_slew_target} {
-      lappend slew_left "[$net getName] [format %.1f $slew]"
-    }
-  }
-}
+lassign [repair_clock_slew $block $clock_slew_target clksplit 12 {estimate_parasitics -placement}] \
+  slew_upsized slew_split slew_left
 lappend report_lines "clock drivers upsized for slew $slew_upsized, nets split $slew_split; nets still over [format %.0f $clock_slew_target] ps at SS: [llength $slew_left] $slew_left"
 
 # Latency balance
 # The tree builder pads the branches to the small tap gates with more delay than their
 # subtrees lack, so their registers came about 100 ps after the rest. Its padding buffers are
 # removed, latest branch first, wherever every register below stays above the earliest one,
-# and then each gate whose registers all arrive early gets buffers ahead of its clock pin.
+# and then each gate whose registers all arrive early gets buffers behind its output. Ahead
+# of the gate they ran at the full clock rate whether the gate was open or not, and drew
+# 1.7 of the 3.1 mW that the tree took with no channel running.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -393,22 +281,22 @@ foreach inst [$block getInsts] {
     continue
   }
   set count [expr {int(($ceiling - $latest) / $pad_delay)}]
-  set gate_clock [$inst findITerm CLK]
+  set gate_output [$inst findITerm GCLK]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $buffer_master clkpad_$added]
     set pad_net [odb::dbNet_create $block clkpad_net_$added]
     $pad_net setSigType CLOCK
-    [$buffer findITerm A] connect [$gate_clock getNet]
-    [$buffer findITerm Y] connect $pad_net
-    $gate_clock disconnect
-    $gate_clock connect $pad_net
+    [$buffer findITerm Y] connect [$gate_output getNet]
+    $gate_output disconnect
+    $gate_output connect $pad_net
+    [$buffer findITerm A] connect $pad_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
   }
 }
-lappend report_lines "padding buffers removed [llength $removed], added ahead of gates $added"
+lappend report_lines "padding buffers removed [llength $removed], added behind gates $added"
 lappend report_lines "tree buffers moved to the centre of their sinks $buffers_moved"
 
 detailed_placement
@@ -440,32 +328,14 @@ tee -quiet -append -file $report_file {report_tns -max}
 tee -quiet -append -file $report_file {report_worst_slack -min}
 tee -quiet -append -file $report_file {report_tns -min}
 
-# Timing repair, setup at SS and hold at FF
-# The hold margin covers the difference to the extracted sign-off timing. The test controls
-# are lifted for the hold repair only, as in placement, so that the scan shift paths from each
-# flop to the next one's scan input are repaired too.
+# Timing repair, setup at SS and hold at FF in both modes
+# The hold margin covers the difference to the extracted sign-off timing.
 set instance_count [llength [$block getInsts]]
 repair_timing -setup -setup_margin 10
 set setup_buffers [expr {[llength [$block getInsts]] - $instance_count}]
 
-set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-unset_case_analysis $test_inputs
 set instance_count [llength [$block getInsts]]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-set_case_analysis 0 $test_inputs
-
-# Hold in shift, which sign-off times as a mode of its own: the raw resets reach the reset
-# synchronisers' clear pins there with a removal check, which func leaves out. The shift
-# constraints with the test controls free time every hold path of both modes, and the
-# functional paths' setup has been repaired already, so this repair adds delay only where
-# func's own repair found nothing to do.
-set ::SIGNOFF_MODE shift
-read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
-clear_func_reset_exceptions
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-set ::SIGNOFF_MODE func
-read_sdc $sdc_file
+repair_hold_both_modes 15 40
 set hold_buffers [expr {[llength [$block getInsts]] - $instance_count}]
 
 detailed_placement

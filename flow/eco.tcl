@@ -53,32 +53,33 @@ proc net_signatures {block} {
 set before [net_signatures $block]
 
 # Repair
-# Slew and capacitance first, with the test controls free, because repair_design leaves
-# constant nets alone and the scan enable nets would keep their slew misses; then setup at SS in func, then hold at FF: in func with the
-# test controls free, so that the scan shift hops are timed too, and then in shift, where the
-# raw resets reach the reset synchronisers with a removal check. Cells that were there keep
-# their places; only new and resized cells are legalised.
+# Clock nets first, judged on the routed wires, because their changes move every arrival
+# below them. Then slew and capacitance with the test controls free, because repair_design
+# leaves constant nets alone and the scan enable nets would keep their slew misses; then setup
+# at SS in func, then hold at FF: in func with the scan enable and mode free, so that the
+# scan shift hops are timed too, and then in shift, where the scan inputs' first hops are
+# timed and the raw resets reach the reset synchronisers with a removal check. Cells that
+# were there keep their places; only new and resized cells are legalised.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set instance_count [llength [$block getInsts]]
 global_route -start_incremental
+
+# A split clock net has no parasitics until it is routed, so there is one pass only.
+source flow/clock_slew.tcl
+lassign [repair_clock_slew $block 70.0 ecosplit 1 {}] slew_upsized slew_split slew_left
+tee -quiet -append -file $report_file [list puts "\nClock drivers upsized for slew $slew_upsized, nets split $slew_split; nets over 70 ps at SS before the change: [llength $slew_left]"]
+
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 5
-unset_case_analysis $test_inputs
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_case_analysis 0 $test_inputs
-set ::SIGNOFF_MODE shift
-read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
-clear_func_reset_exceptions
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set ::SIGNOFF_MODE func
-read_sdc $sdc_file
+
+repair_hold_both_modes 10 10
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
@@ -94,11 +95,12 @@ foreach inst [$block getInsts] {
 }
 set added [expr {[llength [$block getInsts]] - $instance_count}]
 
-# Detailed routing of only the changed nets, with the other wires kept, crashed twice in
-# the router (signal 11, once with and once without parasitics loaded). Every signal wire is
-# taken off instead, and the router lays the whole block again from the incremental global
-# route, as in the route stage.
+# Wires taken off
+# The changed nets lose their wires, and so do the nets of every cell beside a new or resized
+# cell in its row, because a new neighbour can leave their pins without an access point
+# (DRT-1231). All other wires stay.
 set after [net_signatures $block]
+set reroute [dict create]
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -106,15 +108,48 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    dict set reroute $name $net
     incr changed
   }
+}
+set rows [dict create]
+set placed_here {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend placed_here [list [$box yMin] [expr {[$box xMin] - 1000}] [expr {[$box xMax] + 1000}]]
+  }
+}
+set neighbours 0
+foreach entry $placed_here {
+  lassign $entry row x0 x1
+  foreach cell [dict get $rows $row] {
+    lassign $cell cell_x0 cell_x1 inst
+    if {$cell_x1 < $x0 || $cell_x0 > $x1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
+        dict set reroute [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-tee -quiet -append -file $report_file [list puts "\nECO: $added instances added, $changed nets changed"]
+tee -quiet -append -file $report_file [list puts "\nECO: $added instances added, $changed nets changed, $neighbours neighbouring nets rerouted"]
 
 # The detailed route runs in a session of its own (eco_route.tcl) on this database and its
 # guides, without the parasitics of both corners, which took this session to 40 GB.
