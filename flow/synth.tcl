@@ -59,8 +59,9 @@ set fp [open $build_dir/abc.constr w]
 puts $fp "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $fp "set_load 3.9"
 close $fp
+# The script's sizing steps take the longest path as their delay target.
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $build_dir/abc.constr -D 977.5
+  -constr $build_dir/abc.constr
 
 splitnets
 opt_clean -purge
