@@ -158,11 +158,11 @@ function:
 early: $(BUILD)/global_place.odb
 	$(SIGNOFF) --early $(BUILD)/global_place.odb
 
-# The whole sign-off run, then the project's own checks on the finished layout; every step
-# runs, and the target fails if any of them failed
+# The whole sign-off run, which renews runs/signoff.csv, then the project's own checks on the
+# finished layout; every step runs, and the target fails if any of them failed
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
-	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(SIGNOFF) --out build/signoff/full --record || status=1; \
 	$(MAKE) scan-sim NETLIST_DB=$(BUILD)/final.odb SCAN_SIM=build/scan_sim_final || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power NETLIST=$(BUILD)/final.odb POWER=build/power_final || status=1; \
