@@ -299,6 +299,52 @@ foreach inst [$block getInsts] {
 lappend report_lines "padding buffers removed [llength $removed], added behind gates $added"
 lappend report_lines "tree buffers moved to the centre of their sinks $buffers_moved"
 
+# Port registers
+# Sign-off holds the registers on the core clock's port paths to 5% of the period (48.9 ps)
+# from the mean arrival at every corner, and the output interrupt's register sat 52 ps ahead
+# of it after the padding. Each port register more than 25 ps ahead of the mean at SS gets a
+# buffer ahead of its clock pin, one per pass.
+set port_registers {}
+foreach port [get_ports {smp_valid smp_i[*] smp_q[*] axis_tready}] {
+  lappend port_registers {*}[get_fanout -from $port -flat -endpoints_only -only_cells]
+}
+foreach port [get_ports {axis_tdata[*] axis_tvalid axis_tlast epoch_irq}] {
+  lappend port_registers {*}[get_fanin -to $port -flat -startpoints_only -only_cells]
+}
+set port_registers [lsort -unique [lmap register $port_registers {[sta::sta_to_db_inst $register] getName}]]
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set early {}
+  foreach name $port_registers {
+    if {[dict exists $latencies $name] && [dict get $latencies $name] < $mean - 25.0} {
+      lappend early $name
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach name $early {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set buffer [odb::dbInst_create $block $port_master clkport_$port_buffers]
+    set port_net [odb::dbNet_create $block clkport_net_$port_buffers]
+    $port_net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    [$buffer findITerm Y] connect $port_net
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+}
+lappend report_lines "port registers [llength $port_registers], clock buffers added ahead of early ones $port_buffers"
+
 detailed_placement
 estimate_parasitics -placement
 
