@@ -2,99 +2,520 @@
 Kirkbean-CORR integration notes
 ===============================
 
-Kirkbean-CORR is delivered as a hard macro for the survey receiver SoC, which
-places two instances, one per antenna. Each instance takes samples from its
-antenna's decimator on the west edge, sends its packets and ``epoch_irq`` to
-the DMA on the east edge, and sits on the register ring along its north edge.
-Ports and registers are specified in the interface description.
+Kirkbean-CORR is a flat hard macro in ASAP7, 232.47 x 166.05 um, and the
+survey receiver chip places two instances of it, one per antenna. Each
+instance takes samples from its antenna's decimator on its west edge, sends its
+packets and ``epoch_irq`` to the DMA on its east edge, sits on the register
+ring along its north edge and has its scan pins on its south edge. Ports and
+registers are described in the interface description, the design in the
+specification.
+
+The block is not signed off. The figures below come from the finished block
+of run route-2, whose whole sign-off run ended in SIGNOFF FAIL. The misses
+that matter to the chip are listed under `Open items`_.
+
+
+Placement
+=========
+
+Both instances are placed in orientation N (R0). The LEF declares no
+``SYMMETRY``, which marks the block as asymmetric, so N is the orientation it
+allows. N is also the only orientation that keeps the pin sides. FN would put
+the samples east and the stream west, FS would put the ring south, and S would
+do both. The quarter turns would lay the M4 and M5 pins and the reserved M7
+stripes across their layers' preferred directions.
+
+.. list-table:: Signal pins in block coordinates (run route-2)
+   :header-rows: 1
+   :widths: 10 8 50 8 24
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - west
+     - M4
+     - ``clk``, ``rst_n``, ``smp_valid``, ``smp_i``, ``smp_q``
+     - 11
+     - y = 88.46 to 90.41
+   * - east
+     - M4
+     - ``axis_tdata``, ``axis_tvalid``, ``axis_tlast``, ``axis_tready``,
+       ``epoch_irq``
+     - 132
+     - y = 88.08 to 113.26
+   * - north
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in_*``,
+       ``ring_out_*``
+     - 74
+     - x = 106.90 to 120.94
+   * - south
+     - M5
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 36
+     - x = 111.31 to 118.06
+
+The block needs no spacing of its own. Its cells, grid and obstructions stay
+inside the outline, with the standard-cell rows 1.08 um inside the top and
+bottom edges and 1.51 um inside the sides (run route-2). M1 to M6 are
+obstructed over the whole outline, so every pin is reached from outside it,
+and the gap between the two instances is set by the pin access that the chip
+needs on the facing edges. Side by side, the stream pins of one instance face
+the sample and clock pins of the other, all of them timed at 1.023 GHz. One
+above the other, the ring pins of the lower instance face the scan pins of the
+upper one, and both groups have 4.5 ns budgets. We have not sized that gap.
+
+
+Routing over the block
+======================
+
+The chip may route M7 over the block in seven reserved stripes, which carry
+the front-end control and the second antenna's sample routes. Each stripe runs
+the full height of the block (y = 0 to 166.05 um), is 11.07 um wide (about 170
+tracks at the 64 nm M7 pitch) and holds no wire or via of the block. Together
+they take 33.3% of the width at a pitch of 33.21 um (run route-2).
+
+.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-2)
+   :header-rows: 1
+
+   * - Stripe
+     - x from (um)
+     - x to (um)
+   * - 0
+     - 11.07
+     - 22.14
+   * - 1
+     - 44.28
+     - 55.35
+   * - 2
+     - 77.49
+     - 88.56
+   * - 3
+     - 110.70
+     - 121.77
+   * - 4
+     - 143.91
+     - 154.98
+   * - 5
+     - 177.12
+     - 188.19
+   * - 6
+     - 210.33
+     - 221.40
+
+Everything else on M1 to M7 belongs to the block. On M8 the LEF obstructs only
+the block's own straps, which run east to west in pairs every 30 um (y = 5.28
+to 6.88 and 8.48 to 10.08 um, repeated 30, 60, 90, 120 and 150 um higher). On
+M9 the block's straps are its supply pins. The rest of M8 and M9 is open to the
+chip. The block was timed with nothing above M7 and nothing in the stripes, so
+the coupling of the chip's wires over it is seen only in the chip's own
+extraction.
+
 
 Views
 =====
 
-``make views`` writes the views of the finished block into ``build/views``;
-none of them is kept in the repository.
+``make views`` writes the views of the finished block into ``build/views``,
+and ``make check-views`` reads them back against the finished layout and its
+own timing. None of them is kept in the repository. The set written from run
+route-2 passed every item of that check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 24 60
 
    * - View
-     - Notes
-   * - GDS
-     - the routed macro with fill, streamed with the platform's layer map
+     - File
+     - Contents
    * - LEF abstract
-     - pins, M1 to M7 obstructions, supply pins on the M9 straps. The abstract
-       is written by OpenROAD's ``write_abstract_lef`` with occupied layers
-       bloated; whether it leaves the reserved M7 stripes open has not been
-       read yet.
+     - ``kirkbean_corr.lef``
+     - Class BLOCK, no ``SYMMETRY``. The 253 signal pins on M4 and M5 at the
+       edges, and ``VDD`` and ``VSS`` as eight M9 straps each. Obstructions
+       cover M1 to M6 whole, M7 around the reserved stripes and M8 on the
+       block's straps. The pins are taken from OpenROAD's
+       ``write_abstract_lef`` and the obstructions are written by our views
+       script.
    * - Liberty, SS, TT and FF
-     - timing models of the macro in ``func``, each written in a timing session
-       of its own so that the fast view does not take slow delays. The clock
-       ports are driven by ``BUFx24_ASAP7_75t_L`` in the model, the
-       strongest buffer, so that the port's driving cell is not counted into
-       every arc. Paths through the SRAM macros rest on typical-only SRAM
-       views and are estimates.
+     - ``kirkbean_corr_ss.lib``, ``kirkbean_corr_tt.lib``,
+       ``kirkbean_corr_ff.lib``
+     - Timing models of mode ``func`` at 0.63 V and 100 C, 0.70 V and 25 C,
+       and 0.77 V and 0 C, written by ``write_timing_model`` one corner per
+       session, with propagated clocks on the final extraction. The inputs
+       have no driving cell and the outputs no load, so every arc starts at
+       the pin and clock to output is a table over the load (2.9 to 184 fF).
+       Setup and hold are single values. The clock pins carry the block's
+       minimum and maximum clock tree path. The scan pins have no arcs,
+       because ``func`` holds them.
+   * - SDC, ``func`` and ``shift``
+     - ``kirkbean_corr_func.sdc``, ``kirkbean_corr_shift.sdc``
+     - The block's constraints of each mode, written by the timer at TT. They
+       stand alone (plain SDC, no project script, no absolute path) and keep
+       the driver, the loads and the 5% derates. The port budgets name a
+       register clock pin as reference pin, so the files time the block's
+       own netlist with its SPEF, not the Liberty model.
    * - Netlist
-     - scan-inserted, 17 chains, from the final database
+     - ``kirkbean_corr.v``
+     - Scan-inserted gate-level netlist of the finished block, with the six
+       SRAM macros and the 17 chains.
    * - SPEF
-     - extracted parasitics of the macro from OpenROAD's extractor (sign-off
-       extracts its own)
-   * - SDC
-     - one file per mode, ``func`` and ``shift``, written by the timer from the
-       project's constraints after the tree: the port budgets name the
-       register clock pin whose arrival they count from, so they serve the
-       macro's own netlist, not a black-box abstract
+     - ``kirkbean_corr.spef``
+     - Parasitics of the finished block from OpenROAD's extractor. The
+       sign-off run extracts its own.
+   * - GDS
+     - ``kirkbean_corr.gds``
+     - The routed block with fill. The kit has no layout for the SRAM macros,
+       so their cells are empty.
+   * - Power
+     - report of ``make power``
+     - Standard-cell power at TT for idle, four and 16 channels from
+       gate-level runs of the testbench (see `Power`_).
+
+Note that ``write_timing_model`` leaves out the 5% OCV derates of the
+constraints, so the chip must apply its own derates to the models. Without
+derates the models agree with the block's own timing to 0.1 ps on setup and
+hold and to 0.8 ps on clock to output. Against the block's derated timing they
+are optimistic by the amounts below.
+
+.. list-table:: Model against the block's derated timing, ps (check of the views, run route-2)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output at 10 fF
+   * - SS
+     - 27 to 37
+     - 26 to 31
+     - 31 to 32
+   * - FF
+     - 16 to 24
+     - 16 to 19
+     - 18
+
+The check compares ``smp_valid`` and ``axis_tready`` for setup and hold and
+``axis_tdata[0]`` and ``epoch_irq`` for clock to output, on both edges.
+
 
 Clocks and resets
 =================
 
-``clk`` (977.5 ps, 1.023 GHz) comes from the ADC's synthesizer, the same clock
-as the decimator, and ``ring_clk`` (10 ns) from the ring. The two are
-asynchronous, and the macro generates no clock of its own. In mode ``shift``
-both run at 100 MHz.
+``clk`` comes from the ADC's synthesizer, the same clock as the decimator's,
+at 1.023 GHz (977.5 ps). ``ring_clk`` comes with the register ring at 100 MHz
+(10 ns) and is asynchronous to ``clk``. The block generates no clock, and every
+signal between the two domains passes a synchroniser or a handshake inside it.
+In mode ``shift`` both clocks run at 100 MHz. The block was closed with 30 ps
+setup and 8 ps hold uncertainty on ``clk``, and 300 and 8 ps on ``ring_clk``.
 
-``rst_n`` and ``ring_rst_n`` may be asserted and released asynchronously, and
-each may be used alone. The domain's clock must run while its reset is low,
-for at least four rising edges, because the resets below the synchronisers are
-synchronous. A core reset alone cuts a packet in flight without
-``axis_tlast``, so the DMA's stream reset should follow ``rst_n``. After a
-core reset firmware sees core_reset_seen in STATUS, rewrites the channel state
-and commits again.
+The chip's tree balances the block's clock pins against the insertion delays
+below. The register columns are the clock arrivals at the block's registers
+after its clock tree, before routing and the ECO. The Liberty columns are the
+minimum and maximum clock tree path (rising edge) of the models, taken from the
+finished block's extraction, and they are what a chip tree tool reads. The
+port budgets count from a register near the mean (see `Port budgets`_).
 
-Ring
-====
+.. list-table:: Insertion delay, ps (run route-2)
+   :header-rows: 1
 
-``ring_node_id`` is a static strap, tied to a constant at the top and never
-changed while the ring runs. It is not synchronised. Every node on a ring needs
-its own number, so the two instances get different numbers when they share a
-ring. The ring ports have a 4.5 ns budget on either side of the macro.
+   * - Clock
+     - Corner
+     - Registers
+     - Minimum
+     - Mean
+     - Maximum
+     - Liberty minimum
+     - Liberty maximum
+   * - ``clk``
+     - SS
+     - 11,596
+     - 413.2
+     - 454.0
+     - 483.1
+     - 353.0
+     - 544.4
+   * - ``clk``
+     - FF
+     - 11,596
+     - 244.4
+     - 273.9
+     - 300.8
+     - 217.7
+     - 378.7
+   * - ``ring_clk``
+     - SS
+     - 846
+     - 209.0
+     - 226.2
+     - 239.2
+     - 152.8
+     - 199.1
+   * - ``ring_clk``
+     - FF
+     - 846
+     - 129.2
+     - 141.4
+     - 153.1
+     - 100.1
+     - 132.5
 
-Routing and power
-=================
+``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
+and released through a two-flop synchroniser of its own domain, and each can be
+used alone. Below the synchronisers the resets are synchronous, so the domain's
+clock must run while its reset is low, for at least four rising edges. After
+the release a port takes its first transfer at the fourth rising edge.
+Because the release is synchronised inside, the chip needs no timing relation
+between a reset and the block's clocks in ``func``. The setup arcs that the
+Liberty models show on ``rst_n`` and ``ring_rst_n`` only carry the block's
+internal bound from the pin to the synchronisers.
 
-One third of the M7 tracks over the macro is left to the top for the front-end
-control and the second antenna's sample routes. The reserved part is a set of
-evenly spaced vertical stripes, free of the macro's own routing and power vias,
-and open in the abstract. The top may route M7 only there. M8 and M9 over the
-macro carry the macro's power straps.
+.. list-table:: One reset alone, at the ports
+   :header-rows: 1
+   :widths: 22 39 39
 
-Power enters on the M9 straps. The macro meets its own IR-drop limit of 2% per
-rail measured from those straps, and the top grid's drop adds to it, so the
-chip's budget has to be shared between the two levels.
+   * - Ports
+     - ``rst_n`` low
+     - ``ring_rst_n`` low
+   * - ``smp_*``
+     - ignored, and the sample buffer starts again at block 0 with the first
+       sample after the release
+     - unaffected
+   * - ``axis_*``, ``epoch_irq``
+     - ``axis_tvalid``, ``axis_tlast`` and ``epoch_irq`` fall, and a packet in
+       flight is cut without ``axis_tlast``
+     - unaffected, and a packet in flight completes. The default commit that
+       follows the reset stops the work at the next block.
+   * - ``ring_*``
+     - the ring node keeps working and refuses commits until the core is
+       back. STATUS shows core_reset_seen.
+     - ``ring_out_valid`` is 0, ring input is ignored and a frame in flight is
+       dropped
+
+Because a core reset alone cuts a packet, the DMA's side of the stream must be
+reset with ``rst_n`` so that it drops the partial packet. After a core reset
+firmware rewrites the channel state and commits again. A second core reset
+that ends within a few ring cycles of the first one's release can leave
+core_reset_seen unset, so the chip's reset control should not pulse ``rst_n``
+twice in quick succession.
+
 
 Port budgets
 ============
 
-The macro is timed with 390 ps of external delay on the sample inputs (the
-decimator abuts it), 490 ps on the stream, ``axis_tready`` and ``epoch_irq``
-(the DMA is across the die) and 4.5 ns on the ring and scan ports. Every port
-is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. Outputs come
-straight from flip-flops.
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it and every output
+with a 10 fF load. The external delays count from the clock arrival at a
+register near the mean of the block's tree, which the SDC names as reference
+pin, and every minimum delay is 0. A chip tree balanced to that mean can use
+them directly as budgets between its registers and the block's pins. Every
+output except ``scan_out`` comes straight from a flip-flop through its output
+buffer.
+
+.. list-table:: External delays (constraints of both modes)
+   :header-rows: 1
+   :widths: 42 12 10 16 20
+
+   * - Ports
+     - Clock
+     - Direction
+     - Maximum
+     - Mode
+   * - ``smp_valid``, ``smp_i``, ``smp_q`` (the decimator abuts the block)
+     - ``clk``
+     - in
+     - 390 ps
+     - ``func``
+   * - ``axis_tready`` (the DMA is across the die)
+     - ``clk``
+     - in
+     - 490 ps
+     - ``func``
+   * - ``axis_tdata``, ``axis_tvalid``, ``axis_tlast``, ``epoch_irq``
+     - ``clk``
+     - out
+     - 490 ps
+     - ``func``
+   * - ``smp_*``, ``axis_*``, ``epoch_irq``
+     - ``clk``
+     - in, out
+     - 4.5 ns
+     - ``shift``
+   * - ``ring_node_id``, ``ring_in_valid``, ``ring_in_first``,
+       ``ring_in_data``
+     - ``ring_clk``
+     - in
+     - 4.5 ns
+     - both
+   * - ``ring_out_valid``, ``ring_out_first``, ``ring_out_data``
+     - ``ring_clk``
+     - out
+     - 4.5 ns
+     - both
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - in, out
+     - 4.5 ns
+     - ``shift``
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``ring_clk``
+     - in, out
+     - 4.5 ns
+     - ``shift``
+   * - ``rst_n``, ``ring_rst_n``
+     - own domain
+     - in
+     - 4.5 ns
+     - ``shift``
+
+In ``func`` the scan pins are held at 0 and the raw resets are bounded inside
+the block to one core period from the pin to their synchroniser, with no hold
+check. ``ring_node_id`` is a static strap, tied at the top and never changed
+while the ring runs, and it is not synchronised. The two instances need
+different numbers when they share a ring.
+
+
+Power
+=====
+
+Power enters on the M9 straps, which are the supply pins. Each is 1.6 um wide
+and runs from y = 1.07 to 164.98 um, and the chip's grid joins them from above.
+
+.. list-table:: M9 supply pins, left edge x in um (run route-2)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Pin
+     - Straps
+   * - ``VSS``
+     - 3.09, 30.01, 63.22, 96.43, 129.64, 162.85, 196.06, 229.27
+   * - ``VDD``
+     - 6.29, 33.21, 66.42, 99.63, 132.84, 166.05, 199.26, 222.18
+
+The specification limits the static IR drop to 2% per rail (14 mV of 0.7 V),
+measured from the M9 pins, with these macro powers: 2.0 mW for each of the four
+``fakeram_256x128`` totals banks, 1.5 mW for the ``fakeram7_64x256`` state RAM
+and 1.0 mW for the ``fakeregfile_128x64`` sample RAM. The block's own worst
+drop is 1.43% (10.0 mV, sign-off, run route-2). The drop of the chip's grid up
+to the M9 pins adds to it, so of a 2% chip limit 0.57% (4.0 mV) is left for the
+top. The sign-off run puts the whole block with its macros at 43.9 mW at TT
+(run route-2).
+
+.. list-table:: Standard-cell power at TT, power script (run route-2)
+   :header-rows: 1
+
+   * - Load
+     - Channels
+     - Power (mW)
+     - Share of full load
+     - Specification's limit
+     - Result
+   * - full load
+     - 16
+     - 28.57
+     - 100%
+     -
+     -
+   * - four channels
+     - 4
+     - 10.10
+     - 35.4%
+     - 35%
+     - missed
+   * - idle, samples flowing
+     - 0
+     - 3.95
+     - 13.8%
+     - 15%
+     - met
+
+The power script runs the testbench on the finished netlist and reads the
+activity at TT with parasitics estimated from placement. Of the idle power,
+3.07 mW is in the clock tree (run route-2).
+
 
 Scan
 ====
 
-The chip's test controller drives ``scan_mode`` and ``scan_en`` and connects
-the 17 chains on the south edge. Chains 0 to 15 are on ``clk`` and chain 16 on
-``ring_clk``. ``scan_out`` is low unless ``scan_mode`` is high, so it can be
-left unconnected in functional use.
+Scan uses mux-D flops (``SDFH``), which have only a QN output, so the data
+inverts at every flop and a chain of odd length returns its pattern inverted.
+The 12,438 scan flops of run route-2 form 17 chains, stitched again by clock
+leaf after the clock tree. The four reset synchroniser flops are not scanned.
+
+.. list-table:: Chains (run route-2, traced on the finished netlist and shifted in simulation)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - At ``scan_out`` after a full pass
+   * - 0, 2, 5, 8, 10, 13
+     - ``clk``
+     - 724
+     - true
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+     - ``clk``
+     - 725
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 844
+     - true
+
+The chip's test controller drives two controls:
+
+* ``scan_mode``, held high through test. It bypasses the reset synchronisers so
+  that ``rst_n`` and ``ring_rst_n`` drive the reset trees directly, forces
+  every SRAM chip enable low and enables ``scan_out``, which is low otherwise.
+* ``scan_en``, high while shifting. It selects the scan input of every flop and
+  opens every clock gate.
+
+For a 100 MHz shift the chip feeds ``clk`` from a 100 MHz test clock in place
+of the synthesizer (the block has no clock multiplexer) and runs ``ring_clk``
+at 100 MHz. No chain crosses between the clocks, so the two need no phase
+relation for shifting. Each ``scan_in`` and ``scan_out`` pair connects to one
+chain port of the test controller with the 4.5 ns budgets above, chain 16 on
+``ring_clk``. With all chains shifting together a load takes 844 shifts
+(8.44 us), set by chain 16. In functional use ``scan_mode`` and ``scan_en`` are
+tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
+``scan_out`` can be left open.
+
+
+Open items
+==========
+
+The whole sign-off run of run route-2 ended in SIGNOFF FAIL with 24 checks
+passed, slack, clocks and electrical failed and the mutants check open. Every
+miss is a row of the sign-off pending list. Those that concern the chip:
+
+* Hold in ``shift`` misses by 110 ps at SS (95 ps at FF) on 16 endpoints, the
+  first hops from ``scan_in`` into their chains, and removal in ``shift``
+  misses by 15 ps at SS from ``rst_n`` to the core reset synchroniser. Both
+  came from the flow's reading of the shift constraints, which is fixed, but no
+  block has been routed with the fix. On this block the chip could cover them
+  only with at least that much minimum delay on those pins in ``shift``.
+* Hold in ``func`` misses by 3.6 ps at FF on one internal scan hop
+  (``u_totals_ram_2.read_data[85]`` to ``u_totals_ram_3.read_data[87]``).
+* The scan enable nets reach 449 ps slew at SS (65 pins over the library's
+  320 ps), because repair left them alone while ``scan_en`` was held. The flow
+  is fixed, the block is not.
+* Clock pin slew reaches 141 ps at TT against the specification's 60 ps (88 of
+  12,442 pins), from leaf buffers placed across a macro from their registers.
+  The state RAM's capture branch arrives about 135 ps after the register mean
+  at FF for the same reason. The tree stage now moves such buffers, but that
+  tree has not been routed. A rebuilt block will bring new insertion delays and
+  new views.
+* Four-channel power is 35.4% of full load against the specification's 35%.
+* The mutants check stands at 24 of 30 caught, where 26 are needed. It does
+  not change the views.
+
+Other limits of the hand-off:
+
+* The SRAM macros have typical-only Liberty views, so paths through them at SS
+  and FF are estimates (the block's own timing adds a 10% derate on them).
+* The Liberty models cover ``func`` only. ``shift`` is timed at the chip with
+  the netlist, the SPEF and the ``shift`` SDC.
+* The register insertion delays come from the tree stage and the power figures
+  from placement parasitics, not from the routed block's extraction.
+* No test patterns have been generated. Only the shift of every chain has been
+  simulated.
+* The views have been read back by our own check only, not yet by a tool of
+  the chip.

@@ -55,8 +55,9 @@ mapped with Yosys's own ABC script came to 56,908 cells. A trial with that
 script and a 600 ps target (66,120 cells) was 130 ps slower than the
 delay-oriented script before placement, and one with the delay-oriented
 script and the target written into it (72,339 cells) 100 ps slower, so
-``flow/synth.tcl`` keeps the delay-oriented script; the ``-D`` it passes is
-still ignored. Removing the reset
+``flow/synth.tcl`` keeps the delay-oriented script. The ``-D`` that it passed
+was dropped later, and the netlist came out byte for byte the same (73,628
+cells with the RTL of the freeze). Removing the reset
 from the 1,415 data flops that still had one (the configuration copies) saved
 only 317 cells, because on an inverted-output flop the reset turns the input
 inverter into a NAND2 and costs almost nothing.
