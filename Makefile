@@ -172,7 +172,15 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) power NETLIST=$(BUILD)/final.odb POWER=build/power_final || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) clock-arrival || status=1; \
 	exit $$status
+
+# Clock arrival at every register and macro clock pin of the finished block, at SS and FF; it
+# builds nothing, so the finished block must be there
+.PHONY: clock-arrival
+clock-arrival:
+	mkdir -p build/clock_arrival
+	CLOCK_DIR=build/clock_arrival $(OPENROAD) -log build/clock_arrival/clock_arrival.log scripts/clock_arrival.tcl > /dev/null
 
 # The continuous-integration test: model, function checks, the flow through global
 # placement with its checks, and the early sign-off run on the placed database. The
