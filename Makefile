@@ -102,12 +102,9 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(CTS_STAMP)
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(ROUTE_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 
-# The ECO's detailed route keeps its own thread count, so that it repeats exactly whatever
-# the rest of the flow runs with.
-ECO_THREADS ?= 8
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
-	$(TIMED) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(FINISH_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null

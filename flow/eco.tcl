@@ -96,11 +96,11 @@ foreach inst [$block getInsts] {
 set added [expr {[llength [$block getInsts]] - $instance_count}]
 
 # Wires taken off
-# The changed nets lose their wires, and so do the nets of every cell beside a new or resized
-# cell in its row, because a new neighbour can leave their pins without an access point
-# (DRT-1231). All other wires stay.
+# Detailed routing of only the changed nets, with the other wires kept, crashed the router
+# with signal 11 three times, the last time with the nets of every neighbour of a new or
+# resized cell rerouted too, at 8 threads. Every signal wire is taken off instead, and the
+# router lays the whole block again from the incremental global route, as in the route stage.
 set after [net_signatures $block]
-set reroute [dict create]
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -108,48 +108,15 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    dict set reroute $name $net
     incr changed
   }
-}
-set rows [dict create]
-set placed_here {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend placed_here [list [$box yMin] [expr {[$box xMin] - 1000}] [expr {[$box xMax] + 1000}]]
-  }
-}
-set neighbours 0
-foreach entry $placed_here {
-  lassign $entry row x0 x1
-  foreach cell [dict get $rows $row] {
-    lassign $cell cell_x0 cell_x1 inst
-    if {$cell_x1 < $x0 || $cell_x0 > $x1} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
-        dict set reroute [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
-}
-dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-tee -quiet -append -file $report_file [list puts "\nECO: $added instances added, $changed nets changed, $neighbours neighbouring nets rerouted"]
+tee -quiet -append -file $report_file [list puts "\nECO: $added instances added, $changed nets changed"]
 
 # The detailed route runs in a session of its own (eco_route.tcl) on this database and its
 # guides, without the parasitics of both corners, which took this session to 40 GB.

@@ -1,4 +1,4 @@
-# ECO, second part: detailed route of the nets that the repair changed, then timing
+# ECO, second part: detailed route of the whole block from the repair's guides, then timing
 source flow/platform.tcl
 source flow/modes.tcl
 source $platform_dir/liberty_suppressions.tcl
