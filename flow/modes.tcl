@@ -14,10 +14,14 @@ proc clear_func_reset_exceptions {} {
 # ports are constant in both modes at sign-off, so they are cut here: their shift budget cannot
 # meet func's setup, and the repair would stop on them.
 # shift second, for the scan inputs' first hops and the raw resets' removal at the reset
-# synchronisers. The functional inputs have the same hold budget in both modes, which the func
-# pass has met, so they are left out. Read in this session, where the clock gates held open by
-# scan_en pass no edge, the shift budgets count from an earlier register than in sign-off's
-# own session, and those inputs would take delay that func's setup cannot afford.
+# synchronisers. OpenSTA passes no edge through a clock gate whose test enable is held at 1,
+# so the test controls are freed again, or every register behind a gate would go untimed and
+# with it the scan inputs' hops into them (sign-off times them, route-3 missed 14 by up to
+# 102 ps). Their port paths are cut as in func. The functional inputs have the same hold
+# budget in both modes, which the func pass has met, so they are left out: read in this
+# session, with the gates closed to the edge while the port budgets are measured, the shift
+# budgets count from an earlier register than in sign-off's own session, and those inputs
+# would take delay that func's setup cannot afford.
 # The kit's HB delay cells, which the dont_use list bars with the other weak *xp* cells, serve
 # here only: they give more delay for their area than BUFx2 (HB4xp67 34 ps at FF in 0.102 um2,
 # BUFx2 13 ps in 0.073 um2). The RVT ones leak least.
@@ -35,12 +39,15 @@ proc repair_hold_both_modes {margin max_percent} {
 
   set ::SIGNOFF_MODE shift
   read_sdc $sdc_file
-  unset_case_analysis [get_ports {scan_in[*]}]
+  unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
   clear_func_reset_exceptions
+  set_false_path -from $test_controls
   set functional_inputs [get_ports {smp_valid smp_i[*] smp_q[*] axis_tready ring_node_id[*]
     ring_in_valid ring_in_first ring_in_data[*]}]
   set_false_path -hold -from $functional_inputs
   repair_timing -hold -hold_margin $margin -max_buffer_percent $max_percent
+  unset_path_exceptions -setup -from $test_controls
+  unset_path_exceptions -hold -from $test_controls
   unset_path_exceptions -hold -from $functional_inputs
 
   set_dont_use $hold_cells
