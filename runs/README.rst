@@ -80,6 +80,16 @@ table.
      - 0
      - 19,346 (cell and macro area, sign-off)
      - Second pass: grid at the edges, scan by leaf, the ECO
+   * - route-3
+     - 297a287
+     - finished; whole sign-off run, FAIL
+     - +12.4 (extracted by sign-off)
+     - 0
+     - -0.12 (func), -102 (shift, SS)
+     - 0
+     - 0
+     - 19,055 (cell and macro area, sign-off)
+     - Third pass: padding behind the gates, delay cells, ECO
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.

@@ -8,9 +8,9 @@ Firmware configures it over a 100 MHz register ring. It is one flat hard macro i
 with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout (run route-2)](runs/final.png)
+![Routed layout (run route-3)](runs/final.png)
 
-The picture is the routed block of run route-2: the sample RAM on the west edge, the state
+The picture is the routed block of run route-3: the sample RAM on the west edge, the state
 RAM west of centre on the south edge, the four totals banks in facing pairs on the
 south-east, the tap array and the rest of the logic above them. The placed block is in
 [runs/place.png](runs/place.png).
@@ -18,70 +18,69 @@ south-east, the tap array and the rest of the logic above them. The placed block
 ## Targets and results
 
 Figures name the run (records in [runs/](runs/README.rst)) and the RTL commit they come
-from. The block is not signed off. Its last whole sign-off run (run route-2, RTL 297a287,
-flow scripts of commit fc64f20) gave SIGNOFF FAIL with 24 checks passed, slack, clocks and
-electrical failed and mutants open; every miss is a row in [signoff/pending](signoff/pending).
+from. The block is not signed off. Its last whole sign-off run (run route-3, RTL 297a287,
+built by `make signoff THREADS=12` from a clean checkout of commit e5d31b6) gave SIGNOFF FAIL
+with 24 checks passed, slack failed, and mutants, clocks and electrical open; every miss is a
+row in [signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +21.5 ps (sign-off, extracted) | route-2, 297a287 |
-| hold, `func` | slack >= 0 | -3.6 ps at FF on one scan hop | route-2, 297a287 |
-| hold and removal, `shift` | slack >= 0 | -110 ps at SS on the scan inputs' first hops (16 endpoints); removal -15 ps at the reset synchronisers | route-2, 297a287 |
-| clock pin slew | at most 60 ps at TT | 141 ps worst, 88 of 12,442 pins over | route-2, 297a287 |
-| signal slew | Liberty's 320 ps | 449 ps worst, 65 pins over, all on scan enable nets | route-2, 297a287 |
-| clock tree | | clk insertion 454 ps mean at SS, register skew 70 ps after the tree | route-2, 297a287 |
-| ring clock, 10 ns | slack >= 0 | met (sign-off, both modes) | route-2, 297a287 |
-| modes `func` and `shift` | both constrained | sdc, constrained and exceptions pass in both modes | route-2, 297a287 |
-| clock-domain crossings | every crossing listed | 9 entries, all pass | route-2, 297a287 |
-| outline | 1.4 : 1 at 48% | core 229.4 x 163.9 um, 48.0% at floorplan, 51.9% placed | route-2, 297a287 |
-| pin sides | samples west, stream east, ring north | 253 pins, none misplaced | route-2, 297a287 |
-| layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, nothing above M7; straps on M8 and M9 at 30.0 and 33.2 um | route-2, 297a287 |
-| M7 reservation | a third of the tracks | 7 stripes, 33.3% of the width, no supply inside | route-2, 297a287 |
-| SLVT share | at most 32% of cells | 10.8% | route-2, 297a287 |
-| static IR drop | at most 2% per rail | 1.43% (10.0 mV) | route-2, 297a287 |
-| DRC, LVS, routing | clean | clean | route-2, 297a287 |
-| power, 16 channels | | 43.9 mW with macros (sign-off, TT); 28.6 mW standard cells (power script) | route-2, 297a287 |
-| idle power | at most 15% of full load | 13.8% (power script, TT, finished block) | route-2, 297a287 |
-| four-channel power | at most 35% of full load | 35.4%, missed (power script, as above) | route-2, 297a287 |
-| burst | at most 140 cycles | 137 | route-2, 297a287 |
-| channel switch | at most 12 cycles | 10 | route-2, 297a287 |
-| size | about 50,000 cells (ceiling 100,000) | 73,622 cells synthesised, 84,793 placed with taps, tree and repair | route-2, 297a287 |
+| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +12.4 ps (sign-off, extracted) | route-3, 297a287 |
+| hold, `func` | slack >= 0 | -0.12 ps at FF on one scan hop | route-3, 297a287 |
+| hold and removal, `shift` | slack >= 0 | hold -102 ps at SS on 14 first hops from the scan inputs; removal +47.7 ps | route-3, 297a287 |
+| clock pin slew | at most 60 ps at TT | 196 ps worst, 3 of 12,442 pins over | route-3, 297a287 |
+| signal slew | Liberty's 320 ps | 349.5 ps worst, 3 pins on one net | route-3, 297a287 |
+| port registers | within 5% of the period (48.9 ps) of the mean arrival | 46.8 ps at SS | route-3, 297a287 |
+| clock tree | | clk: 11,596 registers at 399.0 to 542.8 ps at SS, mean 456.5 ps, skew 143.8 ps; macros 424 to 435 ps (finished block) | route-3, 297a287 |
+| ring clock, 10 ns | slack >= 0 | met (sign-off, both modes) | route-3, 297a287 |
+| modes `func` and `shift` | both constrained | sdc, constrained and exceptions pass in both modes | route-3, 297a287 |
+| clock-domain crossings | every crossing listed | 9 entries, all pass | route-3, 297a287 |
+| outline | 1.4 : 1 at 48%, die at most 38,700 um2 | die 232.47 x 166.05 um (38,601.6 um2), 48.0% at floorplan, 51.1% placed | route-3, 297a287 |
+| pin sides | samples west, stream east, ring north | 253 pins, none misplaced | route-3, 297a287 |
+| layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, nothing above M7; straps on M8 and M9 | route-3, 297a287 |
+| M7 reservation | a third of the tracks | 7 stripes, 33.3% of the width, no supply inside; open in the LEF | route-3, 297a287 |
+| SLVT share | at most 32% of cells | 11.8% | route-3, 297a287 |
+| static IR drop | at most 2% per rail | 1.42% (9.9 mV) | route-3, 297a287 |
+| DRC, LVS, routing | clean | clean | route-3, 297a287 |
+| power, 16 channels | | 42.7 mW with macros (sign-off, TT); 28.20 mW standard cells (power script) | route-3, 297a287 |
+| idle power | at most 15% of full load | 8.4%, 2.38 mW (power script, TT, finished block) | route-3, 297a287 |
+| four-channel power | at most 35% of full load | 31.3%, 8.83 mW (power script, as above) | route-3, 297a287 |
+| burst | at most 140 cycles | 137 | route-3, 297a287 |
+| channel switch | at most 12 cycles | 10 | route-3, 297a287 |
+| size | about 50,000 cells (ceiling 100,000) | 73,622 cells synthesised, 79,306 placed without taps and fill | route-3, 297a287 |
 
 ## What is closed and what is open
 
 Closed: the whole RTL at full size with `FINE_TAPS` 40, the reference model and its cases,
 the testbench's eleven runs on RTL and on the synthesised and final netlists, line and
 branch coverage above 90%, the constraints for both modes, the crossings, and the layout
-through fill and GDS with DRC, LVS, routing, grid, IR drop and equivalence passing. The
-project's own scripts pass on the finished block except the power script's four-channel
-ratio.
+through fill and GDS with DRC, LVS, routing, grid, IR drop, equivalence and the port
+register skew passing. The hand-off views are written by `make views` and pass
+`make check-views` on the block of run route-3. The
+project's own scripts pass on that block: the scan shift simulation of all 17 chains, the
+four-state reset check, the power script (idle 8.4% and four channels 31.3% of the
+16-channel load), the floorplan, layer and scan check, and the clock arrival report.
 
 Open, each a row in [signoff/pending](signoff/pending):
 
-- Hold on the scan inputs' first hops in `shift` (-110 ps), removal at the reset
-  synchronisers in `shift` (-15 ps) and the slew on the scan enable nets (449 ps). The
-  first two came from the flow's reading of the shift constraints on top of func's, which
-  kept func's case analysis on the scan inputs and func's bound on the raw resets, and the
-  last from repair_design leaving the held scan enable nets alone. The flow is fixed
-  (commits 8737420, a171457 and 871bfe1), but no routed block has been built with the
-  fixes yet.
-- Hold on one scan hop in `func` (-3.6 ps at FF). The ECO's func hold repair stopped at
-  -106.7 ps on a scan input path that it cannot mend in func; that this left the hop is
-  our reading of the log, not yet shown by a rerun.
-- Clock pin slew at TT (141 ps against 60). The worst pins hang on leaf buffers that the
-  tree builder placed across a macro from their registers. The tree stage now moves such
-  buffers to the centre of their sinks (commit 672eb74); on its own run that removed the
-  bank 0 and state RAM cases and cut hold buffers to 7,450, but it has not been routed.
-- Four-channel power at 35.4% against 35%, with most of the idle power in the clock tree.
-- Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. The six
-  survivors gave port traces identical to the unmutated design's in every bench run and
-  in an extra run with 23 core resets, and the tool's equivalence proofs stop at 20 s of
-  CPU on this design, so the row's reason starts with 'tool:'. That port trace comparison
-  stands in for the proof; it was run outside the repository and is not committed.
-- A known weakness of the clock tree of run route-2: the state RAM's capture branch
-  arrives about 135 ps after the register mean at FF, because the tree builder placed its
-  first buffer on the far side of the macro; the ECO's hold repair covers it, and the
-  buffer move above removes the cause in the next build.
+- Hold on 14 first hops from the scan inputs in `shift` (-102 ps at SS). The registers
+  they reach sit behind clock gates, and the flow's shift hold pass held `scan_en` at 1,
+  which OpenSTA passes through no clock gate, so it never saw them. The flow is fixed
+  (commit 199c464, shown on this block's own extraction), not yet in a routed block.
+- Hold on one scan hop in `func` (-0.12 ps at FF), three signal pins over 320 ps on one
+  net, and three clock pins over 60 ps at TT. All three came with the ECO's whole-block
+  route, after its repair had met them on the wires it read. The clock pins hang on a leaf
+  net with one register and a dummy load 50 um from the other sinks, where the ECO's clock
+  pass upsized the driver instead of splitting the net.
+- Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. None of the six
+  survivors changes a port in any cycle, and the bench may not look inside the design;
+  the row gives the reason for each.
+- The ECO still routes the whole block again. Routing only the changed nets and their
+  neighbours crashed the detailed router with signal 11 for the third time.
+
+Open area work: the delay-oriented ABC script costs about 15,800 cells at 40 taps against
+Yosys's own script (run synth-trial). Its sizing steps take the longest path as their
+target, since the script sets none.
 
 ## RTL freeze
 
@@ -102,15 +101,21 @@ database. It took 17 minutes on this machine's 15 cores.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
 `route`, `eco`, `finish` (each restarts from the stage whose inputs changed; `eco` repairs
-slew, setup and hold on the extracted routed block and routes the changed nets again),
-`make views` (the hand-off views: Liberty at SS, TT and FF, LEF abstract, netlist, SPEF,
-GDS and the constraints of both modes, in build/views), `make check-floorplan`,
-`make power NETLIST=build/flow/final.odb` (the power script: idle, four and 16 channels at
-TT from gate-level runs of the bench), `make scan-sim NETLIST_DB=build/flow/final.odb` (the
-scan shift simulation of every chain), `make xcheck` (the four-state reset check of the RTL in
-Icarus), `make bench`, `make cases` (regenerates the test
-cases from the reference model) and `make signoff` (the whole sign-off run on the finished
-layout, then the project's own scripts on it). `THREADS` pins the thread count (default 4).
+clock slew, signal slew, setup and hold on the extracted routed block and routes the block
+again), `make views` (the hand-off views in build/views: Liberty at SS, TT and FF, LEF
+abstract, netlist, SPEF, GDS, the constraints of both modes and a manifest),
+`make check-views` (reads the views back against the finished layout and its own timing),
+`make check-floorplan`, `make power NETLIST=build/flow/final.odb` (the power script: idle,
+four and 16 channels at TT from gate-level runs of the bench), `make scan-sim
+NETLIST_DB=build/flow/final.odb` (the scan shift simulation of every chain),
+`make clock-arrival` (clock arrival and skew over every register and macro clock pin of
+the finished block), `make xcheck` (the four-state reset check of the RTL in Icarus),
+`make bench`, `make cases` (regenerates the test cases from the reference model) and
+`make signoff` (the whole sign-off run on the finished layout, which renews
+runs/signoff.csv, then the project's own scripts on it). `THREADS` pins the thread count
+(default 4); run route-3 used `make signoff THREADS=12`, and its stages and the sign-off
+run took 2 h 48 min. The targets that read the finished block (`views` aside) build nothing, and
+`power` and `scan-sim` rebuild the database they are given when a flow script has changed.
 build/ may be a link to a folder outside the checkout; every result is rebuilt from the
 committed files by `make signoff`.
 
