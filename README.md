@@ -67,11 +67,12 @@ Open, each a row in [signoff/pending](signoff/pending):
   they reach sit behind clock gates, and the flow's shift hold pass held `scan_en` at 1,
   which OpenSTA passes through no clock gate, so it never saw them. The flow is fixed
   (commit 199c464, shown on this block's own extraction), not yet in a routed block.
-- Hold on one scan hop in `func` (-0.12 ps at FF), three signal pins over 320 ps on one
-  net, and three clock pins over 60 ps at TT. All three came with the ECO's whole-block
-  route, after its repair had met them on the wires it read. The clock pins hang on a leaf
-  net with one register and a dummy load 50 um from the other sinks, where the ECO's clock
-  pass upsized the driver instead of splitting the net.
+- Hold on one scan hop in `func` (-0.12 ps at FF) and three signal pins over 320 ps on
+  one net. Both came with the ECO's whole-block route, after its repair had met them on
+  the wires it read.
+- Three clock pins over 60 ps at TT (196 ps worst). They hang on a leaf net with one
+  register and a dummy load 50 um from the other sinks, where the ECO's clock pass
+  upsized the driver instead of splitting the net.
 - Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. None of the six
   survivors changes a port in any cycle, and the bench may not look inside the design;
   the row gives the reason for each.
