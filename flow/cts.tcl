@@ -146,6 +146,8 @@ foreach {iterm root} $macro_clock_pins {
 # A clock gate's own output net, or a leaf net that took a macro clock pin, can be slower than
 # sign-off allows with the sizes the tree builder chose.
 source flow/clock_slew.tcl
+set spread_nets [split_spread_clock_nets $block 25000 clkspread 0]
+lappend report_lines "leaf nets split where their sinks lie more than 25 um apart: [llength $spread_nets] $spread_nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set clock_slew_target 70.0
