@@ -8,6 +8,28 @@ proc clear_func_reset_exceptions {} {
   unset_path_exceptions -hold -from $resets -to $reset_sync_regs
 }
 
+# Setup in the shift pass, as func's
+# A delay that the shift pass adds lies in func's paths too, and repair_timing -hold adds
+# only what setup allows. With shift's 10 ns clock every path had room, and in a tree trial
+# the pass put two delay cells (82 ps at FF) at a register's output, ahead of both the scan
+# hop it repaired and the functional logic on the same net: func setup at the tree went
+# from -2 to -38 ps. So the pass judges setup at func's core period: the setup uncertainty
+# takes up the difference. The core clock's ports get func's setup budgets from the
+# constraints (samples 390 ps, ready and outputs 490 ps), and its scan ports and the core
+# reset, which func holds or bounds otherwise, none. The ring clock's period and budgets are
+# the same in both modes.
+proc func_setup_for_shift {} {
+  set func_period 977.5
+  set shift_period [get_property [get_clocks clk] period]
+  set_clock_uncertainty -setup [expr {$shift_period - $func_period + 30.0}] [get_clocks clk]
+  set_input_delay {*}$::core_outside -max 390.0 [get_ports {smp_valid smp_i[*] smp_q[*]}]
+  set_input_delay {*}$::core_outside -max 490.0 [get_ports axis_tready]
+  set_output_delay {*}$::core_outside -max 490.0 $::core_outputs
+  set_input_delay {*}$::core_outside -max 0.0 $::scan_core_inputs
+  set_output_delay {*}$::core_outside -max 0.0 $::scan_core_outputs
+  set_input_delay {*}$::core_outside -max 0.0 [get_ports rst_n]
+}
+
 # Hold repair at FF in both modes
 # func first, with the scan enable and mode free, so that every scan hop from a flop to the
 # next one's scan input is timed along with the functional paths. Their own paths from the
@@ -45,6 +67,7 @@ proc repair_hold_both_modes {margin max_percent} {
   set functional_inputs [get_ports {smp_valid smp_i[*] smp_q[*] axis_tready ring_node_id[*]
     ring_in_valid ring_in_first ring_in_data[*]}]
   set_false_path -hold -from $functional_inputs
+  func_setup_for_shift
   repair_timing -hold -hold_margin $margin -max_buffer_percent $max_percent
   unset_path_exceptions -setup -from $test_controls
   unset_path_exceptions -hold -from $test_controls
