@@ -385,6 +385,7 @@ set setup_buffers [expr {[llength [$block getInsts]] - $instance_count}]
 set instance_count [llength [$block getInsts]]
 repair_hold_both_modes 15 40
 set hold_buffers [expr {[llength [$block getInsts]] - $instance_count}]
+set hold_loads_moved [unshare_hold_delays 10.0 15.0]
 
 detailed_placement
 check_placement -verbose
@@ -405,7 +406,7 @@ puts $report "\nMacro clock pins"
 foreach line $report_lines {
   puts $report "  $line"
 }
-puts $report "\nInstances added by setup repair $setup_buffers, by hold repair $hold_buffers"
+puts $report "\nInstances added by setup repair $setup_buffers, by hold repair $hold_buffers; loads moved ahead of hold cells they did not need $hold_loads_moved"
 puts $report "\nClock arrival in ps (registers: min, mean, max; macro clock pins: min, max)"
 foreach clock [dict keys $latencies] {
   foreach corner {ss ff} {

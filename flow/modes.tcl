@@ -77,3 +77,75 @@ proc repair_hold_both_modes {margin max_percent} {
   set ::SIGNOFF_MODE func
   read_sdc $sdc_file
 }
+
+# Hold delay that serves only the loads that need it
+# repair_timing -hold can put its delay cells at a driver, ahead of every load of the net,
+# when only one of them needs that much delay. In a tree trial two cells (82 ps at FF, 246 ps
+# at SS) at a shape unit register's output served a scan hop into a late gated register, and
+# sat in front of the functional logic on the same net too, which needed a few ps of hold
+# delay only: 76 endpoints missed func setup by up to 38 ps. Each load of a hold cell's
+# output whose setup slack is under the target moves to the earliest net upstream through the
+# hold cells, the first driver's own net first, where its hold slack stays at the margin or
+# above. Returns the number of loads moved.
+proc unshare_hold_delays {setup_target hold_margin} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    if {$out_net eq "NULL" || $input_net eq "NULL"} {
+      continue
+    }
+    set candidates {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal] || [string match hold* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slack_max] < $setup_target} {
+        lappend candidates [list $iterm $pin]
+      }
+    }
+    if {[llength $candidates] == 0} {
+      continue
+    }
+    # The nets upstream through hold cells, the furthest first
+    set upstream [list $input_net]
+    set net $input_net
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set upstream [linsert $upstream 0 $net]
+    }
+    foreach candidate $candidates {
+      lassign $candidate iterm pin
+      set placed 0
+      foreach net $upstream {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        if {[get_property $pin slack_min] >= $hold_margin} {
+          set placed 1
+          break
+        }
+      }
+      if {$placed} {
+        incr moved
+      } else {
+        $iterm disconnect
+        $iterm connect $out_net
+        estimate_parasitics -placement
+      }
+    }
+  }
+  return $moved
+}
