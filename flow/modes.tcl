@@ -10,14 +10,14 @@ proc clear_func_reset_exceptions {} {
 
 # Setup in the shift pass, as func's
 # A delay that the shift pass adds lies in func's paths too, and repair_timing -hold adds
-# only what setup allows. With shift's 10 ns clock every path had room, and in a tree trial
-# the pass put two delay cells (82 ps at FF) at a register's output, ahead of both the scan
-# hop it repaired and the functional logic on the same net: func setup at the tree went
-# from -2 to -38 ps. So the pass judges setup at func's core period: the setup uncertainty
-# takes up the difference. The core clock's ports get func's setup budgets from the
-# constraints (samples 390 ps, ready and outputs 490 ps), and its scan ports and the core
-# reset, which func holds or bounds otherwise, none. The ring clock's period and budgets are
-# the same in both modes.
+# only what setup allows; with shift's 10 ns clock every path has room. So the pass judges
+# setup at func's core period: the setup uncertainty takes up the difference. The core
+# clock's ports get func's setup budgets from the constraints (samples 390 ps, ready and
+# outputs 490 ps), and its scan ports and the core reset, which func holds or bounds
+# otherwise, none. The ring clock's period and budgets are the same in both modes. In the
+# tree trial that first showed func setup falling to -38 ps, the shift pass added 34 cells
+# and was not the cause (see unshare_hold_delays below); its setup view then read -38.12 ps,
+# as func's did.
 proc func_setup_for_shift {} {
   set func_period 977.5
   set shift_period [get_property [get_clocks clk] period]
