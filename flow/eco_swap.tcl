@@ -1,0 +1,309 @@
+# ECO, third part: threshold-voltage swaps on the routed block, which change no wire
+# The ECO's whole-block route makes new parasitics, and in run route-3 it left a 0.12 ps hold
+# miss and three slew misses that its repair had met on the old wires. A cell of the kit's
+# three flavours has one layout but for its implant layers, so a swap between flavours needs
+# no further route. On the ECO's own extraction, this stage
+#  - slows one cell of a hold miss's data path by one flavour (SLVT, LVT, RVT), launching
+#    register included, where func's setup allows; func and shift in turn,
+#  - speeds up the driver of a net with a pin over the slew target (RVT, LVT, SLVT),
+#  - speeds up the driver of a clock net whose slowest sink is over the tree's target,
+# and keeps a swap only if func's worst setup and the worst hold of both modes stay at or
+# above their margins, or no worse than before. The stage writes no new route; finish fills.
+source flow/platform.tcl
+source flow/modes.tcl
+source flow/clock_slew.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+# Margins, in ps, against OpenROAD's extraction. In run route-3 the ECO's extraction and
+# sign-off's gave the same worst func hold (-0.12 ps) and sign-off's setup was 12 ps better.
+set hold_target 3.0
+set setup_guard 5.0
+set slew_limit 320.0
+set slew_target 310.0
+set clock_slew_target 70.0
+set max_rounds 6
+
+read_timing_views
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_flow_parasitics
+set block [ord::get_db_block]
+set db [ord::get_db]
+read_spef -corner ss $build_dir/eco.spef
+read_spef -corner ff $build_dir/eco.spef
+
+set report_file $build_dir/reports/eco_swap.txt
+close [open $report_file w]
+proc note {line} {
+  global report_file
+  set file [open $report_file a]
+  puts $file $line
+  close $file
+  puts $line
+}
+
+# Modes
+# func as sign-off times it. shift with the test controls free and their own paths cut, and
+# the functional inputs' hold cut, as in the flow's hold repair (flow/modes.tcl says why).
+set current_mode func
+proc set_mode {mode} {
+  global sdc_file current_mode
+  if {$mode eq $current_mode} {
+    return
+  }
+  set test_controls [get_ports {scan_en scan_mode}]
+  set functional_inputs [get_ports {smp_valid smp_i[*] smp_q[*] axis_tready ring_node_id[*]
+    ring_in_valid ring_in_first ring_in_data[*]}]
+  if {$mode eq "shift"} {
+    set ::SIGNOFF_MODE shift
+    read_sdc $sdc_file
+    unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+    clear_func_reset_exceptions
+    set_false_path -from $test_controls
+    set_false_path -hold -from $functional_inputs
+  } else {
+    unset_path_exceptions -setup -from $test_controls
+    unset_path_exceptions -hold -from $test_controls
+    unset_path_exceptions -hold -from $functional_inputs
+    set ::SIGNOFF_MODE func
+    read_sdc $sdc_file
+  }
+  set current_mode $mode
+}
+
+# One flavour step; an empty result where there is none
+proc vt_step {master direction} {
+  global db
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base tag]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $tag] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $base[lindex $order $index]
+  if {[$db findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+proc swap_master {inst name} {
+  global db
+  $inst swapMaster [$db findMaster $name]
+}
+
+proc worst {min_max} {
+  return [expr {1e12 * [sta::worst_slack_cmd $min_max]}]
+}
+
+# Hold misses of the present mode: each endpoint under the target with the instances of its
+# data path, endpoint first, up to and with the launching register
+proc hold_misses {target} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $target] {
+    set path [$path_end path]
+    set pins [$path pins]
+    set instances {}
+    foreach pin [lrange $pins 1 end] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[get_property $pin direction] eq "output"} {
+        if {[lsearch -exact $instances $inst] < 0} {
+          lappend instances $inst
+        }
+      } elseif {[get_property $pin is_register_clock]} {
+        break
+      }
+    }
+    lappend misses [list [get_full_name [$path pin]] [expr {1e12 * [$path_end slack]}] $instances]
+  }
+  return $misses
+}
+
+proc endpoint_hold {pin_name} {
+  return [get_property [get_pins $pin_name] slack_min]
+}
+
+# The guard for a slowed cell: func's worst setup stays at the guard or no worse than before,
+# and no pin goes over the slew limit
+proc setup_holds {before} {
+  global setup_guard
+  set now [worst max]
+  return [expr {$now >= $setup_guard || $now >= $before - 0.001}]
+}
+
+# The guard for a faster cell: the worst hold of the present mode and func's worst setup
+proc hold_holds {before} {
+  global hold_target
+  set now [worst min]
+  return [expr {$now >= $hold_target || $now >= $before - 0.001}]
+}
+
+set swaps {}
+proc record_swap {inst from to reason} {
+  global swaps
+  lappend swaps [list [$inst getName] $from $to $reason]
+}
+
+# Hold: a pass lists the misses in a mode, then slows one cell of each in func, first the cell
+# nearest to the endpoint whose slowing keeps the setup guard
+proc hold_round {mode} {
+  global hold_target
+  set_mode $mode
+  set misses [hold_misses $hold_target]
+  if {[llength $misses] == 0} {
+    return [list 0 0]
+  }
+  set_mode func
+  set swapped 0
+  foreach miss $misses {
+    lassign $miss endpoint slack instances
+    foreach inst $instances {
+      set from [[$inst getMaster] getName]
+      set to [vt_step $from slower]
+      if {$to eq ""} {
+        continue
+      }
+      set before [worst max]
+      set slews_before [sta::max_slew_violation_count]
+      swap_master $inst $to
+      if {[setup_holds $before] && [sta::max_slew_violation_count] <= $slews_before} {
+        record_swap $inst $from $to "hold $mode $endpoint [format %.2f $slack] ps"
+        incr swapped
+        break
+      }
+      swap_master $inst $from
+    }
+  }
+  return [list [llength $misses] $swapped]
+}
+
+# Signal slew: the driver of each net with a pin over the target, faster by one flavour
+proc slew_pins {target} {
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*$} $line] || [regexp {^(max slew|Pin\s+Limit|-+$)} [string trim $line]]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} [string trim $line] \
+            -> pin limit slew slack]} {
+      error "slew report line not read: $line"
+    }
+    lappend pins [list $pin $slew]
+  }
+  return $pins
+}
+
+proc slew_round {} {
+  global slew_target slew_limit block
+  set_mode func
+  set pins [slew_pins $slew_target]
+  set drivers {}
+  foreach item $pins {
+    lassign $item pin_name slew
+    set pin [get_pins $pin_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
+    }
+  }
+  set swapped 0
+  foreach inst $drivers {
+    set from [[$inst getMaster] getName]
+    set to [vt_step $from faster]
+    if {$to eq ""} {
+      continue
+    }
+    set before_min [worst min]
+    set before_max [worst max]
+    swap_master $inst $to
+    if {[hold_holds $before_min] && [setup_holds $before_max]} {
+      record_swap $inst $from $to "slew"
+      incr swapped
+    } else {
+      swap_master $inst $from
+    }
+  }
+  set_max_transition $slew_limit [current_design]
+  return [list [llength $pins] $swapped]
+}
+
+# Clock slew: the driver of each clock net whose slowest sink is over the target
+proc clock_slew_round {} {
+  global block clock_slew_target
+  set_mode func
+  set over 0
+  set swapped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {[clock_net_slew $net] <= $clock_slew_target} {
+      continue
+    }
+    incr over
+    set inst [[$net getFirstOutput] getInst]
+    set from [[$inst getMaster] getName]
+    set to [vt_step $from faster]
+    if {$to eq ""} {
+      continue
+    }
+    set before_min [worst min]
+    set before_max [worst max]
+    swap_master $inst $to
+    if {[hold_holds $before_min] && [setup_holds $before_max]} {
+      record_swap $inst $from $to "clock slew [$net getName]"
+      incr swapped
+    } else {
+      swap_master $inst $from
+    }
+  }
+  return [list $over $swapped]
+}
+
+proc summary {title} {
+  global slew_target
+  set_mode func
+  set func_setup [worst max]
+  set func_hold [worst min]
+  set slews [llength [slew_pins $slew_target]]
+  set_max_transition $::slew_limit [current_design]
+  set_mode shift
+  set shift_hold [worst min]
+  set_mode func
+  note [format "%s: func setup %.2f ps, func hold %.2f ps, shift hold %.2f ps, pins over %.0f ps %d" \
+          $title $func_setup $func_hold $shift_hold $slew_target $slews]
+}
+
+note "Threshold-voltage swaps on the ECO's extraction (hold target $hold_target ps, setup guard $setup_guard ps, slew target $slew_target ps, clock slew target $clock_slew_target ps at SS)"
+summary "Before"
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  lassign [clock_slew_round] clock_over clock_swapped
+  lassign [slew_round] slew_over slew_swapped
+  lassign [hold_round func] func_misses func_swapped
+  lassign [hold_round shift] shift_misses shift_swapped
+  note "Round $round: clock nets over $clock_over (swapped $clock_swapped), slew pins over $slew_over (drivers swapped $slew_swapped), func hold misses $func_misses (swapped $func_swapped), shift hold misses $shift_misses (swapped $shift_swapped)"
+  if {$clock_swapped + $slew_swapped + $func_swapped + $shift_swapped == 0} {
+    break
+  }
+}
+summary "After"
+note "Swaps [llength $swaps]:"
+foreach swap $swaps {
+  note "  $swap"
+}
+
+[odb::dbStringProperty_find $block flow_stage] setValue eco_swap
+write_db $build_dir/eco_swap.odb
