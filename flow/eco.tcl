@@ -74,7 +74,10 @@ tee -quiet -append -file $report_file [list puts "\nClock drivers upsized for sl
 
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 unset_case_analysis $test_inputs
-repair_design -slew_margin 10 -cap_margin 10
+# The whole-block route that follows lays the wires again: in run route-3 a net that this
+# repair had left under the limit came out at 349.5 ps (9% over 320) on the new wires, so the
+# margin here is 20%.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 5
 

@@ -278,13 +278,24 @@ proc summary {title} {
   set_mode func
   set func_setup [worst max]
   set func_hold [worst min]
-  set slews [llength [slew_pins $slew_target]]
+  set slew_list [slew_pins $slew_target]
   set_max_transition $::slew_limit [current_design]
+  set func_misses [hold_misses 0.0]
   set_mode shift
   set shift_hold [worst min]
+  set shift_misses [hold_misses 0.0]
   set_mode func
   note [format "%s: func setup %.2f ps, func hold %.2f ps, shift hold %.2f ps, pins over %.0f ps %d" \
-          $title $func_setup $func_hold $shift_hold $slew_target $slews]
+          $title $func_setup $func_hold $shift_hold $slew_target [llength $slew_list]]
+  foreach item [lrange $slew_list 0 9] {
+    note "  slew [lindex $item 0] [lindex $item 1] ps"
+  }
+  foreach {mode misses} [list func $func_misses shift $shift_misses] {
+    note "  $mode hold misses [llength $misses]"
+    foreach miss [lrange $misses 0 4] {
+      note [format "    %s %.2f ps" [lindex $miss 0] [lindex $miss 1]]
+    }
+  }
 }
 
 note "Threshold-voltage swaps on the ECO's extraction (hold target $hold_target ps, setup guard $setup_guard ps, slew target $slew_target ps, clock slew target $clock_slew_target ps at SS)"
