@@ -3,12 +3,19 @@
 # miss and three slew misses that its repair had met on the old wires. A cell of the kit's
 # three flavours has one layout but for its implant layers, so a swap between flavours needs
 # no further route. On the ECO's own extraction, this stage
-#  - slows one cell of a hold miss's data path by one flavour (SLVT, LVT, RVT), launching
-#    register included, where func's setup allows; func and shift in turn,
-#  - speeds up the driver of a net with a pin over the slew target (RVT, LVT, SLVT),
 #  - speeds up the driver of a clock net whose slowest sink is over the tree's target,
-# and keeps a swap only if func's worst setup and the worst hold of both modes stay at or
-# above their margins, or no worse than before. The stage writes no new route; finish fills.
+#  - speeds up the driver of a net with a pin over the slew target (RVT, LVT, SLVT),
+#  - speeds up cells of a setup miss's data path, one flavour at a time, until the endpoint
+#    meets the setup guard,
+#  - slows one cell of a hold miss's data path by one flavour (SLVT, LVT, RVT), launching
+#    register included; func and shift in turn.
+# A slowed cell keeps its swap only if the setup slack at each of its outputs stays at the
+# guard or no worse than before, a faster one only if the hold slack at each of its outputs
+# does so at the hold target; a clock driver only if no more endpoints miss in either check.
+# Hold cells keep their flavour. The stage writes no new route; finish fills.
+# In run route-4 the ECO's route left func setup at -25.1 ps on paths from the sequencer
+# through a hold cell that its hold repair had put at a register's output, ahead of
+# functional logic (setup is not in this stage's first version, commit a507c22).
 source flow/platform.tcl
 source flow/modes.tcl
 source flow/clock_slew.tcl
@@ -127,19 +134,33 @@ proc endpoint_hold {pin_name} {
   return [get_property [get_pins $pin_name] slack_min]
 }
 
-# The guard for a slowed cell: func's worst setup stays at the guard or no worse than before,
-# and no pin goes over the slew limit
-proc setup_holds {before} {
-  global setup_guard
-  set now [worst max]
-  return [expr {$now >= $setup_guard || $now >= $before - 0.001}]
+# Output pins of an instance and their slacks
+proc output_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
 }
 
-# The guard for a faster cell: the worst hold of the present mode and func's worst setup
-proc hold_holds {before} {
-  global hold_target
-  set now [worst min]
-  return [expr {$now >= $hold_target || $now >= $before - 0.001}]
+proc pin_slacks {pins property} {
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [get_property $pin $property]
+  }
+  return $slacks
+}
+
+# A guard holds when each slack is at the limit or no worse than before the swap
+proc slacks_hold {before after limit} {
+  foreach old $before new $after {
+    if {$new < $limit && $new < $old - 0.001} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set swaps {}
@@ -167,15 +188,79 @@ proc hold_round {mode} {
       if {$to eq ""} {
         continue
       }
-      set before [worst max]
+      if {[string match hold* [$inst getName]]} {
+        continue
+      }
+      set pins [output_pins $inst]
+      set before [pin_slacks $pins slack_max]
       set slews_before [sta::max_slew_violation_count]
       swap_master $inst $to
-      if {[setup_holds $before] && [sta::max_slew_violation_count] <= $slews_before} {
+      if {[slacks_hold $before [pin_slacks $pins slack_max] $::setup_guard]
+          && [sta::max_slew_violation_count] <= $slews_before} {
         record_swap $inst $from $to "hold $mode $endpoint [format %.2f $slack] ps"
         incr swapped
         break
       }
       swap_master $inst $from
+    }
+  }
+  return [list [llength $misses] $swapped]
+}
+
+# Setup: cells of each miss's data path faster by one flavour, endpoint first, until the
+# endpoint meets the guard
+proc setup_misses {target} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $target] {
+    set path [$path_end path]
+    set instances {}
+    foreach pin [lrange [$path pins] 1 end] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[get_property $pin direction] eq "output"} {
+        if {[lsearch -exact $instances $inst] < 0} {
+          lappend instances $inst
+        }
+      } elseif {[get_property $pin is_register_clock]} {
+        break
+      }
+    }
+    lappend misses [list [get_full_name [$path pin]] [expr {1e12 * [$path_end slack]}] $instances]
+  }
+  return $misses
+}
+
+proc setup_round {} {
+  global setup_guard hold_target
+  set_mode func
+  set misses [setup_misses $setup_guard]
+  set swapped 0
+  foreach miss $misses {
+    lassign $miss endpoint slack instances
+    set end_pin [get_pins $endpoint]
+    foreach inst $instances {
+      if {[get_property $end_pin slack_max] >= $setup_guard} {
+        break
+      }
+      if {[string match hold* [$inst getName]]} {
+        continue
+      }
+      set from [[$inst getMaster] getName]
+      set to [vt_step $from faster]
+      if {$to eq ""} {
+        continue
+      }
+      set pins [output_pins $inst]
+      set before [pin_slacks $pins slack_min]
+      set end_before [get_property $end_pin slack_max]
+      swap_master $inst $to
+      if {[slacks_hold $before [pin_slacks $pins slack_min] $hold_target]
+          && [get_property $end_pin slack_max] > $end_before} {
+        record_swap $inst $from $to "setup $endpoint [format %.2f $slack] ps"
+        incr swapped
+      } else {
+        swap_master $inst $from
+      }
     }
   }
   return [list [llength $misses] $swapped]
@@ -226,10 +311,13 @@ proc slew_round {} {
     if {$to eq ""} {
       continue
     }
-    set before_min [worst min]
-    set before_max [worst max]
+    if {[string match hold* [$inst getName]]} {
+      continue
+    }
+    set pins [output_pins $inst]
+    set before [pin_slacks $pins slack_min]
     swap_master $inst $to
-    if {[hold_holds $before_min] && [setup_holds $before_max]} {
+    if {[slacks_hold $before [pin_slacks $pins slack_min] $::hold_target]} {
       record_swap $inst $from $to "slew"
       incr swapped
     } else {
@@ -260,10 +348,11 @@ proc clock_slew_round {} {
     if {$to eq ""} {
       continue
     }
-    set before_min [worst min]
-    set before_max [worst max]
+    set before_min [sta::endpoint_violation_count min]
+    set before_max [sta::endpoint_violation_count max]
     swap_master $inst $to
-    if {[hold_holds $before_min] && [setup_holds $before_max]} {
+    if {[sta::endpoint_violation_count min] <= $before_min
+        && [sta::endpoint_violation_count max] <= $before_max} {
       record_swap $inst $from $to "clock slew [$net getName]"
       incr swapped
     } else {
@@ -281,6 +370,7 @@ proc summary {title} {
   set slew_list [slew_pins $slew_target]
   set_max_transition $::slew_limit [current_design]
   set func_misses [hold_misses 0.0]
+  set setup_list [setup_misses 0.0]
   set_mode shift
   set shift_hold [worst min]
   set shift_misses [hold_misses 0.0]
@@ -289,6 +379,10 @@ proc summary {title} {
           $title $func_setup $func_hold $shift_hold $slew_target [llength $slew_list]]
   foreach item [lrange $slew_list 0 9] {
     note "  slew [lindex $item 0] [lindex $item 1] ps"
+  }
+  note "  func setup misses [llength $setup_list]"
+  foreach miss [lrange $setup_list 0 4] {
+    note [format "    %s %.2f ps" [lindex $miss 0] [lindex $miss 1]]
   }
   foreach {mode misses} [list func $func_misses shift $shift_misses] {
     note "  $mode hold misses [llength $misses]"
@@ -303,10 +397,11 @@ summary "Before"
 for {set round 1} {$round <= $max_rounds} {incr round} {
   lassign [clock_slew_round] clock_over clock_swapped
   lassign [slew_round] slew_over slew_swapped
+  lassign [setup_round] setup_misses setup_swapped
   lassign [hold_round func] func_misses func_swapped
   lassign [hold_round shift] shift_misses shift_swapped
-  note "Round $round: clock nets over $clock_over (swapped $clock_swapped), slew pins over $slew_over (drivers swapped $slew_swapped), func hold misses $func_misses (swapped $func_swapped), shift hold misses $shift_misses (swapped $shift_swapped)"
-  if {$clock_swapped + $slew_swapped + $func_swapped + $shift_swapped == 0} {
+  note "Round $round: clock nets over $clock_over (swapped $clock_swapped), slew pins over $slew_over (drivers swapped $slew_swapped), setup misses under the guard $setup_misses (cells swapped $setup_swapped), func hold misses $func_misses (swapped $func_swapped), shift hold misses $shift_misses (swapped $shift_swapped)"
+  if {$clock_swapped + $slew_swapped + $setup_swapped + $func_swapped + $shift_swapped == 0} {
     break
   }
 }
