@@ -267,7 +267,13 @@ proc setup_round {} {
 }
 
 # Signal slew: the driver of each net with a pin over the target, faster by one flavour
+# The test controls are freed while the slews are read: OpenSTA reports no slew on a net that
+# case analysis holds, and sign-off checks the scan enable's nets too (route-4 read 54 pins
+# over the target before the first mode change and 1 after it, the rest on scan enable nets).
 proc slew_pins {target} {
+  global current_mode
+  set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+  unset_case_analysis $test_inputs
   set_max_transition $target [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -282,6 +288,10 @@ proc slew_pins {target} {
       error "slew report line not read: $line"
     }
     lappend pins [list $pin $slew]
+  }
+  # shift, as this stage reads it, leaves the test controls free
+  if {$current_mode eq "func"} {
+    set_case_analysis 0 $test_inputs
   }
   return $pins
 }
