@@ -267,9 +267,8 @@ proc setup_round {} {
 }
 
 # Signal slew: the driver of each net with a pin over the target, faster by one flavour
-# The test controls are freed while the slews are read: OpenSTA reports no slew on a net that
-# case analysis holds, and sign-off checks the scan enable's nets too (route-4 read 54 pins
-# over the target before the first mode change and 1 after it, the rest on scan enable nets).
+# The test controls are freed while the slews are read, as in the ECO's slew repair, so that
+# the scan enable's nets, which sign-off checks, are read however the mode left them.
 proc slew_pins {target} {
   global current_mode
   set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
@@ -324,10 +323,10 @@ proc slew_round {} {
     if {[string match hold* [$inst getName]]} {
       continue
     }
-    set pins [output_pins $inst]
-    set before [pin_slacks $pins slack_min]
+    set out_pins [output_pins $inst]
+    set before [pin_slacks $out_pins slack_min]
     swap_master $inst $to
-    if {[slacks_hold $before [pin_slacks $pins slack_min] $::hold_target]} {
+    if {[slacks_hold $before [pin_slacks $out_pins slack_min] $::hold_target]} {
       record_swap $inst $from $to "slew"
       incr swapped
     } else {
