@@ -11,8 +11,9 @@ registers are described in the interface description, the design in the
 specification.
 
 The block is not signed off. The figures below come from the finished block
-of run route-3, whose whole sign-off run ended in SIGNOFF FAIL. The misses
-that matter to the chip are listed under `Open items`_.
+of run route-4, whose whole sign-off run ended in SIGNOFF FAIL. The misses
+that matter to the chip are listed under `Open items`_. The pins, supply pins
+and reserved stripes of route-4's abstract are the same as route-3's.
 
 
 Placement
@@ -25,7 +26,7 @@ the samples east and the stream west, FS would put the ring south, and S would
 do both. The quarter turns would lay the M4 and M5 pins and the reserved M7
 stripes across their layers' preferred directions.
 
-.. list-table:: Signal pins in block coordinates (run route-3)
+.. list-table:: Signal pins in block coordinates (run route-4)
    :header-rows: 1
    :widths: 10 8 50 8 24
 
@@ -59,7 +60,7 @@ stripes across their layers' preferred directions.
 
 The block needs no spacing of its own. Its cells, grid and obstructions stay
 inside the outline, with the standard-cell rows 1.08 um inside the top and
-bottom edges and 1.51 um inside the sides (run route-3). M1 to M6 are
+bottom edges and 1.51 um inside the sides (run route-4). M1 to M6 are
 obstructed over the whole outline, so every pin is reached from outside it,
 and the gap between the two instances is set by the pin access that the chip
 needs on the facing edges. Side by side, the stream pins of one instance face
@@ -75,9 +76,9 @@ The chip may route M7 over the block in seven reserved stripes, which carry
 the front-end control and the second antenna's sample routes. Each stripe runs
 the full height of the block (y = 0 to 166.05 um), is 11.07 um wide (about 170
 tracks at the 64 nm M7 pitch) and holds no wire or via of the block. Together
-they take 33.3% of the width at a pitch of 33.21 um (run route-3).
+they take 33.3% of the width at a pitch of 33.21 um (run route-4).
 
-.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-3)
+.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-4)
    :header-rows: 1
 
    * - Stripe
@@ -120,7 +121,7 @@ Views
 ``make views`` writes the views of the finished block into ``build/views``,
 and ``make check-views`` reads them back against the finished layout and its
 own timing. None of them is kept in the repository. The set written from run
-route-3 passed every item of that check.
+route-4 passed every item of that check.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,7 @@ derates the models agree with the block's own timing to 0.1 ps on setup and
 hold and to 0.8 ps on clock to output. Against the block's derated timing they
 are optimistic by the amounts below.
 
-.. list-table:: Model against the block's derated timing, ps (check of the views, run route-3)
+.. list-table:: Model against the block's derated timing, ps (check of the views, run route-4)
    :header-rows: 1
 
    * - Corner
@@ -186,13 +187,13 @@ are optimistic by the amounts below.
      - Hold
      - Clock to output at 10 fF
    * - SS
-     - 26 to 34
-     - 25 to 28
-     - 31 to 41
+     - 27 to 35
+     - 25 to 29
+     - 32 to 41
    * - FF
-     - 15 to 22
+     - 16 to 22
      - 15 to 16
-     - 18 to 23
+     - 19 to 23
 
 The check compares ``smp_valid`` and ``axis_tready`` for setup and hold and
 ``axis_tdata[0]`` and ``epoch_irq`` for clock to output, on both edges.
@@ -215,7 +216,7 @@ are the minimum and maximum clock tree path (rising edge) of the models, and
 they are what a chip tree tool reads. The port budgets count from a register
 near the mean (see `Port budgets`_).
 
-.. list-table:: Insertion delay, ps (run route-3)
+.. list-table:: Insertion delay, ps (run route-4)
    :header-rows: 1
 
    * - Clock
@@ -229,38 +230,38 @@ near the mean (see `Port budgets`_).
    * - ``clk``
      - SS
      - 11,596
-     - 399.0
-     - 456.5
-     - 542.8
-     - 363.7
-     - 522.9
+     - 392.0
+     - 464.0
+     - 520.6
+     - 357.7
+     - 500.1
    * - ``clk``
      - FF
      - 11,596
-     - 237.3
-     - 275.8
-     - 361.6
-     - 224.0
-     - 357.0
+     - 236.4
+     - 281.2
+     - 321.8
+     - 223.6
+     - 315.6
    * - ``ring_clk``
      - SS
      - 846
-     - 194.6
-     - 204.9
-     - 218.5
-     - 169.2
-     - 201.2
+     - 169.0
+     - 208.7
+     - 222.4
+     - 145.2
+     - 205.0
    * - ``ring_clk``
      - FF
      - 846
-     - 116.1
-     - 125.0
-     - 138.8
-     - 106.2
-     - 133.6
+     - 105.8
+     - 128.5
+     - 142.9
+     - 96.4
+     - 137.6
 
-The SRAM clock pins hang on the register tree and arrive at 424 to 435 ps at SS
-and 255 to 268 ps at FF.
+The SRAM clock pins hang on the register tree and arrive at 430 to 437 ps at SS
+and 257 to 270 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-flop synchroniser of its own domain, and each can be
@@ -382,7 +383,7 @@ Power
 Power enters on the M9 straps, which are the supply pins. Each is 1.6 um wide
 and runs from y = 1.07 to 164.98 um, and the chip's grid joins them from above.
 
-.. list-table:: M9 supply pins, left edge x in um (run route-3)
+.. list-table:: M9 supply pins, left edge x in um (run route-4)
    :header-rows: 1
    :widths: 10 90
 
@@ -397,12 +398,12 @@ The specification limits the static IR drop to 2% per rail (14 mV of 0.7 V),
 measured from the M9 pins, with these macro powers: 2.0 mW for each of the four
 ``fakeram_256x128`` totals banks, 1.5 mW for the ``fakeram7_64x256`` state RAM
 and 1.0 mW for the ``fakeregfile_128x64`` sample RAM. The block's own worst
-drop is 1.42% (9.9 mV, sign-off, run route-3). The drop of the chip's grid up
-to the M9 pins adds to it, so of a 2% chip limit 0.58% (4.1 mV) is left for the
-top. The sign-off run puts the whole block with its macros at 42.7 mW at TT
-(run route-3).
+drop is 1.42% (10.0 mV, sign-off, run route-4). The drop of the chip's grid up
+to the M9 pins adds to it, so of a 2% chip limit 0.58% (4.0 mV) is left for the
+top. The sign-off run puts the whole block with its macros at 42.9 mW at TT
+(run route-4).
 
-.. list-table:: Standard-cell power at TT, power script (run route-3)
+.. list-table:: Standard-cell power at TT, power script (run route-4)
    :header-rows: 1
 
    * - Load
@@ -413,27 +414,27 @@ top. The sign-off run puts the whole block with its macros at 42.7 mW at TT
      - Result
    * - full load
      - 16
-     - 28.20
+     - 28.62
      - 100%
      -
      -
    * - four channels
      - 4
-     - 8.83
-     - 31.3%
+     - 8.94
+     - 31.2%
      - 35%
      - met
    * - idle, samples flowing
      - 0
      - 2.38
-     - 8.4%
+     - 8.3%
      - 15%
      - met
 
 The power script runs the testbench on the finished netlist and reads the
 activity at TT with parasitics estimated from placement. Of the idle power,
-1.50 mW is in the clock tree, most of it in the trunk above the clock gates
-(run route-3).
+1.51 mW is in the clock tree (run route-4); on route-3's block, where it was
+split by position, most of it was in the trunk above the clock gates.
 
 
 Scan
@@ -441,10 +442,10 @@ Scan
 
 Scan uses mux-D flops (``SDFH``), which have only a QN output, so the data
 inverts at every flop and a chain of odd length returns its pattern inverted.
-The 12,438 scan flops of run route-3 form 17 chains, stitched again by clock
+The 12,438 scan flops of run route-4 form 17 chains, stitched again by clock
 leaf after the clock tree. The four reset synchroniser flops are not scanned.
 
-.. list-table:: Chains (run route-3, traced on the finished netlist and shifted in simulation)
+.. list-table:: Chains (run route-4, traced on the finished netlist and shifted in simulation)
    :header-rows: 1
 
    * - Chains
@@ -486,21 +487,21 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-The whole sign-off run of run route-3 ended in SIGNOFF FAIL with 24 checks
-passed, slack failed and the mutants, clocks and electrical checks open. Every
-miss is a row of the sign-off pending list. Those that concern the chip:
+The whole sign-off run of run route-4 ended in SIGNOFF FAIL with 24 checks
+passed and the mutants, clocks and electrical checks open. Setup, hold,
+recovery and removal pass in both modes at SS, TT and FF. Every miss is a row
+of the sign-off pending list. Those that concern the chip:
 
-* Hold in ``shift`` misses by 102 ps at SS (65 ps at FF) on 14 first hops from
-  ``scan_in`` into registers behind clock gates. The flow's shift hold pass
-  could not see them and is fixed, but no block has been routed with the fix.
-* Hold in ``func`` misses by 0.12 ps at FF on one internal scan hop
-  (``u_totals_rmw.stage3_data[71]`` to ``u_totals_ram_0.write_data[71]``).
-* One net in the replica generator reaches 349.5 ps slew at SS (three pins
-  over the library's 320 ps), and three clock pins reach up to 196 ps at TT
-  against the specification's 60 ps, on one leaf net with a register 50 um
-  from its driver.
+* One scan enable net inside the block reaches 343.4 ps slew at FF and 326.4
+  ps at SS, over the library's 320 ps (23 pins at SS, 31 at FF). The net is
+  constant in ``func`` and switches only between shift and capture.
+* Two clock pins reach up to 71.7 ps slew at TT, against the specification's
+  60 ps, on one leaf of totals bank 1's capture clock.
 * The mutants check stands at 24 of 30 caught, where 26 are needed. It does
   not change the views.
+* The block's worst hold is +0.44 ps at FF and its worst setup +5.7 ps at SS,
+  both on internal paths, which leaves no margin if the chip times the block
+  flat from its netlist and SPEF.
 
 A rebuilt block will bring new insertion delays and new views.
 

@@ -90,6 +90,16 @@ table.
      - 0
      - 19,055 (cell and macro area, sign-off)
      - Third pass: padding behind the gates, delay cells, ECO
+   * - route-4
+     - 297a287
+     - finished; whole sign-off run, FAIL
+     - +5.7 (extracted by sign-off)
+     - 0
+     - +0.44 (func and shift, FF)
+     - 0
+     - 0
+     - 19,185 (cell and macro area, sign-off)
+     - Fourth pass: far sinks split, hold cells unshared, threshold swaps
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
