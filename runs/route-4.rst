@@ -91,9 +91,9 @@ tree:
      - 229.3 to 244.3 (15.1)
      - 200.9 to 251.8 (50.8)
 
-Two of the split nets are ring clock nets with registers among their buffer
-sinks, which made some ring registers earlier; the ring clock's period is
-10 ns. The shift pass now times the registers behind the gates and found 21
+Two of the split nets are ring clock nets, and the ring clock's registers
+spread wider after the tree (50.8 ps against 15.1), within its 10 ns
+period. The shift pass now times the registers behind the gates and found 21
 endpoints under its margin.
 
 Routing
@@ -117,15 +117,19 @@ with its extraction (0 violations). That route left, on its own extraction
 
     After the ECO, extracted (func)
     wns max -25.10
+    tns max -87.88
     worst slack min -6.53
-    max slew: 48 scan enable pins on one net at up to 347.4 ps, 6 other pins
+    tns min -25.23
+    u_tap_array.g_tap[26].u_tap.u_tap_gate.u_icg/SE  320.00  347.39  -27.39 (VIOLATED)
+    u_totals_rmw.stage4_total[23]$_DFF_P_/D  320.00  335.53  -15.53 (VIOLATED)
 
 The setup misses run from ``u_sequencer.step[0]`` through ``hold11002``, a
 delay cell that the ECO's hold repair put at that register's output (121 ps
-at SS), into the state RAM's write data: the hold repair met setup on the
-old wires, and the new route took it 25 ps further. The slew misses are on
-``net10854``, a scan enable net driven by a BUFx16f (``wire10872``) with 64
-loads spread over 46 um.
+at SS), into the state RAM's write data. The ECO reads no timing between its
+repair and its route, so how much of the 25 ps came from the delay cell and
+how much from the new wires was not measured. Of the 49 pins over 320 ps at
+SS, most are on ``net10854``, a scan enable net driven by a BUFx16f
+(``wire10872``) with 64 loads spread over 46 um.
 
 Threshold-voltage swaps
 =======================
@@ -137,11 +141,11 @@ Threshold-voltage swaps
     After: func setup 5.74 ps, func hold 0.44 ps, shift hold 0.44 ps, pins over 310 ps 48
 
 It made 33 swaps: 7 clock drivers to SLVT, 11 cells of the setup paths
-(mostly AO21x1 from RVT to LVT), 11 launching registers or cells of hold
-paths one flavour slower, and 5 slew drivers faster. The scan enable
+(mostly AO21x1 from RVT to LVT), 10 launching registers or cells of hold
+paths one flavour slower, and 5 swaps of slew drivers to a faster flavour. The scan enable
 driver went to SLVT, and its net stayed at 343.5 ps: the wire, not the
-driver, sets that edge. Two hold endpoints stayed between 0.44 and 3 ps with
-no slower cell left on their paths.
+driver, sets that edge. Two hold endpoints stayed under the 3 ps target
+(worst +0.44 ps), where no swap on their paths passed its guard.
 
 A first version of the stage had no setup step; it was added after this
 block showed the miss (commit 93c6103), and the stage ran again. The block
@@ -149,7 +153,8 @@ was built with the stage as of commit 46cf082. Its report's round lines give
 1 slew pin over the target in rounds 1 and 2: that figure was the output pin
 count of the last driver swapped, a reused variable (fixed in commit
 74e8ae7, which changes no swap); the scan enable net was over the target in
-every round, and its driver went to LVT in the first and SLVT in the third.
+every round, and its driver went to LVT in the first and SLVT in the
+second.
 
 Sign-off
 ========
@@ -314,8 +319,9 @@ Hold cells, counted by ``scripts/hold_buffers.tcl`` on the finished block:
      - 4,310 (4,286 HB4xp67, 23 BUFx2, 1 BUFx4)
 
 The scan inputs' first hops into gated registers now get their delay (23
-cells). The functional class grew with the tree's skew (103 ps at SS after
-the tree stage, 96 ps in route-3).
+cells). The functional class grew by 715 cells; the tree's skew after the
+tree stage was 103 ps at SS against 96 ps in route-3, and the cause was not
+traced further.
 
 The hand-off views were written from this block by ``make views`` and
 ``make check-views`` passed on them (49 items, 0 failures).
