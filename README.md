@@ -100,7 +100,7 @@ The test command, which CI runs, is
 It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. On a clean clone of commit cfbfd18 it took 20 minutes on this machine's 15 cores.
+database. On a clean clone of commit 6a68120 it took 15 minutes on this machine's 15 cores, with other runs beside it.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
 `route`, `eco`, `eco-swap`, `finish` (each restarts from the stage whose inputs changed;
