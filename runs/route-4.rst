@@ -129,7 +129,9 @@ at SS), into the state RAM's write data. The ECO reads no timing between its
 repair and its route, so how much of the 25 ps came from the delay cell and
 how much from the new wires was not measured. Of the 49 pins over 320 ps at
 SS, most are on ``net10854``, a scan enable net driven by a BUFx16f
-(``wire10872``) with 64 loads spread over 46 um.
+(``wire10872``) with 64 loads spread over 46 um. The route stage had those
+loads on one BUFx24 (``wire6136``); the ECO's slew repair put ``wire10872``
+in front of them and judged the new net on global-route estimates.
 
 Threshold-voltage swaps
 =======================

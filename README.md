@@ -67,9 +67,10 @@ power script, the floorplan, layer and scan check, and the clock arrival report.
 Open, each a row in [signoff/pending](signoff/pending):
 
 - Signal slew on one scan enable net: 23 pins over 320 ps at SS, 31 at FF (343.4 ps
-  worst), 64 loads over 46 um on one BUFx16f after the ECO's whole-block route. The ECO's
-  repair had met it on the wires it read, and the swap stage's faster driver took 4 ps
-  off only; the wire sets that edge.
+  worst), 64 loads over 46 um on one BUFx16f. The ECO's slew repair put that buffer in
+  front of the loads, judging the new net on global-route estimates, and its whole-block
+  route left the net at 347 ps; the swap stage's faster driver took 4 ps off only, since
+  the wire sets that edge.
 - Two clock pins over 60 ps at TT (71.7 ps worst) on a leaf of totals bank 1's capture
   clock, whose farthest register is 28.5 um from the driver. The tree stage splits leaf
   nets only where its sinks leave a gap over 25 um, and this one has none.
