@@ -336,7 +336,15 @@ Not done in this pass
   the far register of the clock leaf on a copy of its driver, which the tree
   stage's split does not find because the sinks leave no gap over 25 um.
   Either needs a route of the changed nets on the routed block or another
-  whole-block route (49 min with its extraction in this pass).
+  whole-block route (49 min with its extraction in this pass). A probe
+  outside the repository tried the first on the swap stage's database: half
+  of the scan enable net's loads on a copy of its driver, the far register
+  of the clock leaf on a copy of its driver, only those nets' wires taken
+  off, an incremental global route (7 s) and a detailed route at 6 threads.
+  The router's first pass took 27 min over the whole block and ended with
+  848 violations, the second with 809, and the third stopped with DRT-1231
+  (``u_tap_array.g_tap[32].u_tap.sum_i[11]`` SE, a load of the split scan
+  enable net, has no access point) after 53 min. It was not taken further.
 - The ECO's hold repair still puts delay cells ahead of functional logic
   (``hold11002`` on the worst setup path): ``unshare_hold_delays`` runs at the
   tree stage only, on placement estimates.
