@@ -72,8 +72,25 @@ source flow/clock_slew.tcl
 lassign [repair_clock_slew $block 70.0 ecosplit 1 {}] slew_upsized slew_split slew_left
 tee -quiet -append -file $report_file [list puts "\nClock drivers upsized for slew $slew_upsized, nets split $slew_split; nets over 70 ps at SS before the change: [llength $slew_left]"]
 
+# Wire-bound slew (eco_split.tcl). Clock pins: sign-off's limit is 60 ps at TT, and a clock pin
+# read 0.88 to 0.96 times its SS slew at TT in run route-4, so 52 ps at SS leaves about 10 ps
+# for the route that follows. Signal pins: Liberty's limit is 320 ps; sign-off's extraction
+# read up to 13% above this session's on unchanged scan enable nets, and the route after the
+# ECO moved a net by up to 14%, so nets over 240 ps (75% of the limit) are split.
+source flow/eco_split.tcl
+set clock_splits [eco_split_clock_pins $block 52.0 10 ecoleaf 0]
+tee -quiet -append -file $report_file [list puts "\nClock nets split for clock pins over 52 ps at SS (net, widest gap in um, sinks moved of sinks, slowest clock pin in ps): [llength $clock_splits]"]
+foreach line $clock_splits {
+  tee -quiet -append -file $report_file [list puts "  $line"]
+}
+
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 unset_case_analysis $test_inputs
+set net_splits [eco_split_slow_nets $block 240.0 16 ecofan 0]
+tee -quiet -append -file $report_file [list puts "\nSignal nets split for pins over 240 ps (net, sinks moved of sinks, slowest pin in ps): [llength $net_splits]"]
+foreach line $net_splits {
+  tee -quiet -append -file $report_file [list puts "  $line"]
+}
 # The whole-block route that follows lays the wires again: in run route-3 a net that this
 # repair had left under the limit came out at 349.5 ps (9% over 320) on the new wires, so the
 # margin here is 20%.

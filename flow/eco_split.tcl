@@ -1,0 +1,184 @@
+# Wire-bound slew on the routed block, for the ECO
+# In run route-4 both of sign-off's slew misses were set by a wire's own resistance, which a
+# stronger driver does not cure:
+#  - a clock leaf of totals bank 1's capture clock whose nine sinks lay within 16 um of the
+#    driver but one, 28.5 um away past a 24.5 um gap: 71.7 ps at TT on that pin, 20 to 26 ps on
+#    the others, with the driver upsized by the ECO and made SLVT by the swap stage (route
+#    stage 78.1 ps at SS, final 75.0 ps);
+#  - a scan enable net of 64 loads over 46 um: 302 ps at SS on the route stage's wires, 326 at
+#    SS and 343 at FF after the ECO's repair had put a repeater in front of all 64 loads and
+#    the block had been routed again.
+# These procedures cut such wires short: the pins past the wire move to a copy of their
+# driver, with the same inputs, placed at their centre. They are judged on the routed
+# extraction that the ECO reads, with the margin that the whole-block route after the ECO
+# needs (a net's slew moved by up to 14% between the two routes of run route-4).
+
+proc eco_split_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# A buffer or inverter input is a pin of the clock tree; every other sink of a clock net is a
+# clock pin that sign-off holds to the clock slew limit (registers, gates, macros).
+proc eco_split_is_tree_pin {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+}
+
+# The copy of a net's driver that takes the given sinks ({iterm x y} each), at their centre
+proc eco_split_move {block net sinks name sig_type} {
+  set driver [[$net getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType $sig_type
+  foreach iterm [$driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      [$copy findITerm [$mterm getName]] connect $copy_net
+    } elseif {[$iterm getNet] ne "NULL"} {
+      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# Sinks of a net as {iterm x y slew}, sorted along the net's longer extent
+proc eco_split_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y [get_property [eco_split_pin $iterm] slew_max]]
+  }
+  if {[llength $sinks] < 2} {
+    return [list 1 $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  return [list $axis [lsort -integer -index $axis $sinks]]
+}
+
+proc eco_split_centre {sinks axis} {
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [lindex $sink $axis]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+# The group of sorted sinks past the cut that lies farther from the driver
+proc eco_split_far_group {net axis sorted cut} {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  if {abs($driver_at - [eco_split_centre $low $axis]) <= abs($driver_at - [eco_split_centre $high $axis])} {
+    return $high
+  }
+  return $low
+}
+
+# Clock pins over the target at SS: the sinks past the widest gap along the net move to a
+# copy of the driver when the slowest clock pin is among them and the gap is over gap_min;
+# otherwise the far half of the sinks moves. Returns the nets split, as "name gap moved of
+# sinks slew".
+proc eco_split_clock_pins {block target gap_min prefix dry_run} {
+  set done {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      continue
+    }
+    set worst 0.0
+    set worst_iterm ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [eco_split_is_tree_pin $iterm]} {
+        continue
+      }
+      set slew [get_property [eco_split_pin $iterm] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_iterm $iterm
+      }
+    }
+    if {$worst <= $target} {
+      continue
+    }
+    lassign [eco_split_sinks $net] axis sorted
+    if {[llength $sorted] < 2} {
+      continue
+    }
+    set gap 0
+    set cut 1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    set far [eco_split_far_group $net $axis $sorted $cut]
+    set far_iterms [lmap sink $far {lindex $sink 0}]
+    if {$gap <= $gap_min * 1000 || $worst_iterm ni $far_iterms} {
+      set far [eco_split_far_group $net $axis $sorted [expr {[llength $sorted] / 2}]]
+    }
+    lappend done [format "%s %.1f %d of %d %.1f" [$net getName] [expr {$gap / 1000.0}] \
+                    [llength $far] [llength $sorted] $worst]
+    if {!$dry_run} {
+      eco_split_move $block $net $far ${prefix}_$count CLOCK
+      incr count
+    }
+  }
+  return $done
+}
+
+# Signal nets driven by a buffer or inverter with at least min_loads sinks and a pin over the
+# target: the far half of the sinks moves to a copy of the driver. Returns the nets split, as
+# "name moved of sinks slew".
+proc eco_split_slow_nets {block target min_loads prefix dry_run} {
+  set done {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"
+        || [$net getITermCount] <= $min_loads} {
+      continue
+    }
+    set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      continue
+    }
+    lassign [eco_split_sinks $net] axis sorted
+    set worst [tcl::mathfunc::max {*}[lmap sink $sorted {lindex $sink 3}]]
+    if {$worst <= $target} {
+      continue
+    }
+    set far [eco_split_far_group $net $axis $sorted [expr {[llength $sorted] / 2}]]
+    lappend done [format "%s %d of %d %.1f" [$net getName] [llength $far] [llength $sorted] $worst]
+    if {!$dry_run} {
+      eco_split_move $block $net $far ${prefix}_$count SIGNAL
+      incr count
+    }
+  }
+  return $done
+}
