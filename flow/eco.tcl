@@ -79,7 +79,7 @@ tee -quiet -append -file $report_file [list puts "\nClock drivers upsized for sl
 # ECO moved a net by up to 14%, so nets over 240 ps (75% of the limit) are split.
 source flow/eco_split.tcl
 set clock_splits [eco_split_clock_pins $block 52.0 10 ecoleaf 0]
-tee -quiet -append -file $report_file [list puts "\nClock nets split for clock pins over 52 ps at SS (net, widest gap in um, sinks moved of sinks, slowest clock pin in ps): [llength $clock_splits]"]
+tee -quiet -append -file $report_file [list puts "\nClock nets split for register or macro clock pins over 52 ps at SS past a gap over 10 um (net, gap in um, sinks moved of sinks, slowest pin in ps): [llength $clock_splits]"]
 foreach line $clock_splits {
   tee -quiet -append -file $report_file [list puts "  $line"]
 }

@@ -17,11 +17,21 @@ proc eco_split_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# A buffer or inverter input is a pin of the clock tree; every other sink of a clock net is a
-# clock pin that sign-off holds to the clock slew limit (registers, gates, macros).
+# Buffers, inverters and clock gates that drive a net are pins of the clock tree, which carry
+# a subtree each; the other sinks of a clock net are register and macro clock pins and the
+# tree's dummy loads.
 proc eco_split_is_tree_pin {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
-  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+  if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]
+      && ![string match CKINV* $master]} {
+    return 0
+  }
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # The copy of a net's driver that takes the given sinks ({iterm x y} each), at their centre
@@ -95,10 +105,17 @@ proc eco_split_far_group {net axis sorted cut} {
   return $low
 }
 
-# Clock pins over the target at SS: the sinks past the widest gap along the net move to a
-# copy of the driver when the slowest clock pin is among them and the gap is over gap_min;
-# otherwise the far half of the sinks moves. Returns the nets split, as "name gap moved of
-# sinks slew".
+# Register and macro clock pins over the target at SS: the sinks past the widest gap along
+# the net move to a copy of the driver when the slowest pin is among them, the gap is over
+# gap_min and none of them is a pin of the tree. Otherwise the far half moves, but only on a
+# net without tree pins whose driver is already the largest buffer, because a half split
+# shifts the arrival of half the pins (the sample writer's port registers among them on one
+# such leaf). A first version also moved the far half of a
+# net's sinks, tree pins included: on route-4's block it split 12 nets, and the subtrees it
+# moved (a clock gate's padding chain among them) reached the sequencer's access clock 48 ps
+# and the replica generator's state clock 25 ps later at FF once routed, which the ECO's hold
+# repair had not seen, since new nets have no parasitics until they are routed (183 hold
+# misses, -50.6 ps). Returns the nets split, as "name gap moved of sinks slew".
 proc eco_split_clock_pins {block target gap_min prefix dry_run} {
   set done {}
   set count 0
@@ -140,7 +157,12 @@ proc eco_split_clock_pins {block target gap_min prefix dry_run} {
     }
     set far [eco_split_far_group $net $axis $sorted $cut]
     set far_iterms [lmap sink $far {lindex $sink 0}]
-    if {$gap <= $gap_min * 1000 || $worst_iterm ni $far_iterms} {
+    set tree_pins [llength [lsearch -all -inline [lmap iterm $far_iterms {eco_split_is_tree_pin $iterm}] 1]]
+    if {$gap <= $gap_min * 1000 || $worst_iterm ni $far_iterms || $tree_pins > 0} {
+      set all_iterms [lmap sink $sorted {lindex $sink 0}]
+      if {$master ne "BUFx24_ASAP7_75t_L" || [lsearch [lmap iterm $all_iterms {eco_split_is_tree_pin $iterm}] 1] >= 0} {
+        continue
+      }
       set far [eco_split_far_group $net $axis $sorted [expr {[llength $sorted] / 2}]]
     }
     lappend done [format "%s %.1f %d of %d %.1f" [$net getName] [expr {$gap / 1000.0}] \
