@@ -85,9 +85,10 @@ foreach line $clock_splits {
 }
 
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set held_nets [eco_split_held_nets $block]
 unset_case_analysis $test_inputs
-set net_splits [eco_split_slow_nets $block 240.0 16 ecofan 0]
-tee -quiet -append -file $report_file [list puts "\nSignal nets split for pins over 240 ps (net, sinks moved of sinks, slowest pin in ps): [llength $net_splits]"]
+set net_splits [eco_split_slow_nets $block 240.0 16 $held_nets ecofan 0]
+tee -quiet -append -file $report_file [list puts "\nNets held by the test controls split for pins over 240 ps (net, sinks moved of sinks, slowest pin in ps): [llength $net_splits]"]
 foreach line $net_splits {
   tee -quiet -append -file $report_file [list puts "  $line"]
 }
@@ -98,7 +99,19 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 5
 
+# The hold cells go in before the route that follows, which moved setup by up to 25 ps in
+# route-4 and put a delay cell's path 109 ps short in a trial of this stage; the hold pass
+# keeps 30 ps of setup slack on every path that it delays.
+rename repair_timing repair_timing_unguarded
+proc repair_timing {args} {
+  if {"-hold" in $args} {
+    lappend args -setup_margin 30
+  }
+  repair_timing_unguarded {*}$args
+}
 repair_hold_both_modes 10 10
+rename repair_timing {}
+rename repair_timing_unguarded repair_timing
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -175,15 +175,34 @@ proc eco_split_clock_pins {block target gap_min prefix dry_run} {
   return $done
 }
 
-# Signal nets driven by a buffer or inverter with at least min_loads sinks and a pin over the
-# target: the far half of the sinks moves to a copy of the driver. Returns the nets split, as
+# Nets whose driver holds one value while the test controls are held, such as the scan
+# enable tree's: no path of either mode runs through them.
+proc eco_split_held_nets {block} {
+  set held [dict create]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [eco_split_pin $driver]] in {0 1}} {
+      dict set held [$net getName] 1
+    }
+  }
+  return $held
+}
+
+# Held nets driven by a buffer or inverter with more than min_loads sinks and a pin over the
+# target: the far half of the sinks moves to a copy of the driver. A first version split
+# functional nets too; on route-4's block a split put a second BUFx5 on a NAND2x1 in the
+# sequencer's path to the state RAM's clock gate, which the ECO's repairs judged without the
+# new wires, and the routed block missed setup by 109 ps there. Returns the nets split, as
 # "name moved of sinks slew".
-proc eco_split_slow_nets {block target min_loads prefix dry_run} {
+proc eco_split_slow_nets {block target min_loads held prefix dry_run} {
   set done {}
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"
-        || [$net getITermCount] <= $min_loads} {
+        || [$net getITermCount] <= $min_loads || ![dict exists $held [$net getName]]} {
       continue
     }
     set master [[[[$net getFirstOutput] getInst] getMaster] getName]
