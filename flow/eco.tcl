@@ -99,9 +99,9 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 5
 
-# The hold cells go in before the route that follows, which moved setup by up to 25 ps in
-# route-4 and put a delay cell's path 109 ps short in a trial of this stage; the hold pass
-# keeps 30 ps of setup slack on every path that it delays.
+# The hold cells go in before the route that follows, which took setup from 0 to -25 ps in
+# route-4, behind a delay cell of this pass; the hold pass keeps 30 ps of setup slack on
+# every path that it delays.
 rename repair_timing repair_timing_unguarded
 proc repair_timing {args} {
   if {"-hold" in $args} {

@@ -192,11 +192,12 @@ proc eco_split_held_nets {block} {
 }
 
 # Held nets driven by a buffer or inverter with more than min_loads sinks and a pin over the
-# target: the far half of the sinks moves to a copy of the driver. A first version split
-# functional nets too; on route-4's block a split put a second BUFx5 on a NAND2x1 in the
-# sequencer's path to the state RAM's clock gate, which the ECO's repairs judged without the
-# new wires, and the routed block missed setup by 109 ps there. Returns the nets split, as
-# "name moved of sinks slew".
+# target: the far half of the sinks moves to a copy of the driver. A first version split 20
+# functional nets too, which the ECO's repairs then judged without their new wires. On
+# route-4's block the hold pass found 219 endpoints instead of 192, and the routed result
+# read setup -109 ps (from the sequencer through a new delay cell to the state RAM's clock
+# gate) and 465 ps on a delay cell's net that fed a split copy's input. Returns the nets
+# split, as "name moved of sinks slew".
 proc eco_split_slow_nets {block target min_loads held prefix dry_run} {
   set done {}
   set count 0
