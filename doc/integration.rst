@@ -11,9 +11,11 @@ registers are described in the interface description, the design in the
 specification.
 
 The block is not signed off. The figures below come from the finished block
-of run route-4, whose whole sign-off run ended in SIGNOFF FAIL. The misses
-that matter to the chip are listed under `Open items`_. The pins, supply pins
-and reserved stripes of route-4's abstract are the same as route-3's.
+of run route-5, whose whole sign-off run ended in SIGNOFF FAIL. The misses
+that matter to the chip are listed under `Open items`_. Route-5's abstract is
+byte for byte the same as route-4's, so the tables of pins,
+supply pins, rows and reserved stripes that name run route-4 hold for it, and
+its scan chains have the same lengths.
 
 
 Placement
@@ -121,7 +123,7 @@ Views
 ``make views`` writes the views of the finished block into ``build/views``,
 and ``make check-views`` reads them back against the finished layout and its
 own timing. None of them is kept in the repository. The set written from run
-route-4 passed every item of that check.
+route-5 passed every item of that check (49 items).
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +181,7 @@ derates the models agree with the block's own timing to 0.1 ps on setup and
 hold and to 0.8 ps on clock to output. Against the block's derated timing they
 are optimistic by the amounts below.
 
-.. list-table:: Model against the block's derated timing, ps (check of the views, run route-4)
+.. list-table:: Model against the block's derated timing, ps (check of the views, run route-5)
    :header-rows: 1
 
    * - Corner
@@ -187,7 +189,7 @@ are optimistic by the amounts below.
      - Hold
      - Clock to output at 10 fF
    * - SS
-     - 27 to 35
+     - 27 to 36
      - 25 to 29
      - 32 to 41
    * - FF
@@ -216,7 +218,7 @@ are the minimum and maximum clock tree path (rising edge) of the models, and
 they are what a chip tree tool reads. The port budgets count from a register
 near the mean (see `Port budgets`_).
 
-.. list-table:: Insertion delay, ps (run route-4)
+.. list-table:: Insertion delay, ps (run route-5)
    :header-rows: 1
 
    * - Clock
@@ -230,38 +232,38 @@ near the mean (see `Port budgets`_).
    * - ``clk``
      - SS
      - 11,596
-     - 392.0
-     - 464.0
-     - 520.6
-     - 357.7
-     - 500.1
+     - 391.4
+     - 465.2
+     - 521.1
+     - 357.1
+     - 500.8
    * - ``clk``
      - FF
      - 11,596
-     - 236.4
-     - 281.2
-     - 321.8
-     - 223.6
-     - 315.6
+     - 236.0
+     - 282.0
+     - 324.1
+     - 223.2
+     - 317.9
    * - ``ring_clk``
      - SS
      - 846
      - 169.0
-     - 208.7
-     - 222.4
+     - 208.6
+     - 221.9
      - 145.2
-     - 205.0
+     - 204.4
    * - ``ring_clk``
      - FF
      - 846
-     - 105.8
-     - 128.5
-     - 142.9
-     - 96.4
-     - 137.6
+     - 105.6
+     - 128.6
+     - 142.4
+     - 96.3
+     - 137.0
 
-The SRAM clock pins hang on the register tree and arrive at 430 to 437 ps at SS
-and 257 to 270 ps at FF.
+The SRAM clock pins hang on the register tree and arrive at 425 to 437 ps at SS
+and 254 to 269 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-flop synchroniser of its own domain, and each can be
@@ -398,12 +400,12 @@ The specification limits the static IR drop to 2% per rail (14 mV of 0.7 V),
 measured from the M9 pins, with these macro powers: 2.0 mW for each of the four
 ``fakeram_256x128`` totals banks, 1.5 mW for the ``fakeram7_64x256`` state RAM
 and 1.0 mW for the ``fakeregfile_128x64`` sample RAM. The block's own worst
-drop is 1.42% (10.0 mV, sign-off, run route-4). The drop of the chip's grid up
+drop is 1.42% (9.95 mV, sign-off, run route-5). The drop of the chip's grid up
 to the M9 pins adds to it, so of a 2% chip limit 0.58% (4.0 mV) is left for the
 top. The sign-off run puts the whole block with its macros at 42.9 mW at TT
-(run route-4).
+(run route-5).
 
-.. list-table:: Standard-cell power at TT, power script (run route-4)
+.. list-table:: Standard-cell power at TT, power script (run route-5)
    :header-rows: 1
 
    * - Load
@@ -414,26 +416,26 @@ top. The sign-off run puts the whole block with its macros at 42.9 mW at TT
      - Result
    * - full load
      - 16
-     - 28.62
+     - 28.63
      - 100%
      -
      -
    * - four channels
      - 4
-     - 8.94
-     - 31.2%
+     - 8.95
+     - 31.3%
      - 35%
      - met
    * - idle, samples flowing
      - 0
-     - 2.38
-     - 8.3%
+     - 2.39
+     - 8.4%
      - 15%
      - met
 
 The power script runs the testbench on the finished netlist and reads the
 activity at TT with parasitics estimated from placement. Of the idle power,
-1.51 mW is in the clock tree (run route-4); on route-3's block, where it was
+1.52 mW is in the clock tree (run route-5); on route-3's block, where it was
 split by position, most of it was in the trunk above the clock gates.
 
 
@@ -442,10 +444,10 @@ Scan
 
 Scan uses mux-D flops (``SDFH``), which have only a QN output, so the data
 inverts at every flop and a chain of odd length returns its pattern inverted.
-The 12,438 scan flops of run route-4 form 17 chains, stitched again by clock
+The 12,438 scan flops of run route-5 form 17 chains, stitched again by clock
 leaf after the clock tree. The four reset synchroniser flops are not scanned.
 
-.. list-table:: Chains (run route-4, traced on the finished netlist and shifted in simulation)
+.. list-table:: Chains (run route-5, traced on the finished netlist and shifted in simulation)
    :header-rows: 1
 
    * - Chains
@@ -487,19 +489,18 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-The whole sign-off run of run route-4 ended in SIGNOFF FAIL with 24 checks
-passed and the mutants, clocks and electrical checks open. Setup, hold,
-recovery and removal pass in both modes at SS, TT and FF. Every miss is a row
-of the sign-off pending list. Those that concern the chip:
+The whole sign-off run of run route-5 ended in SIGNOFF FAIL with 25 checks
+passed and the mutants and electrical checks open. Setup, hold, recovery,
+removal and clock pin slew pass in both modes at SS, TT and FF. Every miss is
+a row of the sign-off pending list. Those that concern the chip:
 
-* One scan enable net inside the block reaches 343.4 ps slew at FF and 326.4
-  ps at SS, over the library's 320 ps (23 pins at SS, 31 at FF). The net is
-  constant in ``func`` and switches only between shift and capture.
-* Two clock pins reach up to 71.7 ps slew at TT, against the specification's
-  60 ps, on one leaf of totals bank 1's capture clock.
+* One functional net inside the block (27 loads behind one buffer) reaches
+  333.5 ps slew at SS and 331.0 ps at FF, over the library's 320 ps (16 pins
+  at SS and FF, 15 at TT). The timing above includes its pins, read from the
+  Liberty tables past their slew limit.
 * The mutants check stands at 24 of 30 caught, where 26 are needed. It does
   not change the views.
-* The block's worst hold is +0.44 ps at FF and its worst setup +5.7 ps at SS,
+* The block's worst hold is +0.61 ps at FF and its worst setup +7.0 ps at SS,
   both on internal paths, which leaves no margin if the chip times the block
   flat from its netlist and SPEF.
 

@@ -100,6 +100,36 @@ table.
      - 0
      - 19,185 (cell and macro area, sign-off)
      - Fourth pass: far sinks split, hold cells unshared, threshold swaps
+   * - route-5, trial 1
+     - 297a287
+     - ECO and its route; stopped
+     - -102.2 (ECO's extraction)
+     - -789.6
+     - -53.6 (func, FF)
+     - not reported
+     - 0
+     - not measured
+     - Fifth pass, two trials
+   * - route-5, trial 2
+     - 297a287
+     - ECO and its route; stopped
+     - -109.1 (ECO's extraction)
+     - -3,171.8
+     - -4.6 (func, FF)
+     - not reported
+     - 0
+     - not measured
+     - Fifth pass, two trials
+   * - route-5
+     - 297a287
+     - finished; whole sign-off run, FAIL
+     - +7.0 (extracted by sign-off)
+     - 0
+     - +0.61 (func and shift, FF)
+     - 0
+     - 0
+     - 19,192 (cell and macro area, sign-off)
+     - Fifth pass: wire-bound slew split at the ECO
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
