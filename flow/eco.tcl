@@ -74,9 +74,10 @@ tee -quiet -append -file $report_file [list puts "\nClock drivers upsized for sl
 
 # Wire-bound slew (eco_split.tcl). Clock pins: sign-off's limit is 60 ps at TT, and a clock pin
 # read 0.88 to 0.96 times its SS slew at TT in run route-4, so 52 ps at SS leaves about 10 ps
-# for the route that follows. Signal pins: Liberty's limit is 320 ps; sign-off's extraction
-# read up to 13% above this session's on unchanged scan enable nets, and the route after the
-# ECO moved a net by up to 14%, so nets over 240 ps (75% of the limit) are split.
+# for the route that follows. Signal pins: Liberty's limit is 320 ps; in run route-4, scan
+# enable nets that the ECO left alone read up to 13% more at sign-off than on the route
+# stage's extraction, and one that it changed 14% more, so nets over 240 ps (75% of the
+# limit) are split.
 source flow/eco_split.tcl
 set clock_splits [eco_split_clock_pins $block 52.0 10 ecoleaf 0]
 tee -quiet -append -file $report_file [list puts "\nClock nets split for register or macro clock pins over 52 ps at SS past a gap over 10 um (net, gap in um, sinks moved of sinks, slowest pin in ps): [llength $clock_splits]"]

@@ -14,9 +14,10 @@ driver, with the same inputs, placed at their centre (``flow/eco_split.tcl``).
 The ECO and every stage after it ran again on route-4's routed block (RTL
 commit 297a287), in a clean clone of commit 2f47388, by ``make signoff
 THREADS=11``. The stages up to routing were taken over from route-4's build;
-their inputs have not changed, and their stamps matched. Commit 5f94c9b
-changed only comments in the ECO's scripts, which ``make`` would take as a
-reason to run the ECO again, since a stage's stamp hashes its scripts.
+their inputs have not changed, and their stamps matched. Later commits
+changed only comments in the ECO's scripts (5f94c9b and the one after this
+record), which ``make`` would take as a reason to run the ECO again, since a
+stage's stamp hashes its scripts.
 
 What changed in the flow
 ========================
@@ -25,10 +26,11 @@ What changed in the flow
   controls (its driver is constant while they are held, as in the scan
   enable tree) with more than 16 loads, driven by a buffer or inverter and
   with a pin over 240 ps on the routed extraction, gives its far half of
-  loads to a copy of its driver. Liberty's limit is 320 ps; on route-4's
-  block sign-off's extraction read up to 13% above OpenROAD's on unchanged
-  scan enable nets, and the ECO's whole-block route moved a net by up to 14%,
-  so the target is 75% of the limit. No timing path of either mode runs
+  loads to a copy of its driver. Liberty's limit is 320 ps. In route-4, scan
+  enable nets that the ECO left alone read up to 13% more at sign-off, after
+  the ECO's whole-block route, than on the route stage's extraction
+  (``net6087``: 251.9 ps against 285.8 ps at TT), and the net that it changed
+  14% more, so the target is 75% of the limit. No timing path of either mode runs
   through these nets. On route-4's routed block this split 23 nets.
 - ECO, clock pins (commits 8764a28, 0a139f2). A register or macro clock pin
   over 52 ps at SS moves, with the other sinks past the widest gap of its
