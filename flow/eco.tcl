@@ -98,6 +98,21 @@ foreach line $net_splits {
 # margin here is 20%.
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_inputs
+
+# repair_design plans its buffers on estimated wires and left net2868 of run route-5 at
+# 320.9 ps on its routed ones (eco_split.tcl). Functional nets that it did not change and that
+# still read over its own target (80% of 320 ps) get a repeater ahead of their far sinks.
+set repaired $held_nets
+dict for {name pins} [net_signatures $block] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    dict set repaired $name 1
+  }
+}
+set wire_splits [eco_split_wire_bound $block 256.0 10 3 30.0 $repaired BUFx4_ASAP7_75t_L ecowire 0]
+tee -quiet -append -file $report_file [list puts "\nFunctional nets given a repeater for pins over 256 ps (net, gap in um, sinks moved of sinks, slowest pin in ps, worst setup slack of the moved sinks in ps): [llength $wire_splits]"]
+foreach line $wire_splits {
+  tee -quiet -append -file $report_file [list puts "  $line"]
+}
 repair_timing -setup -setup_margin 5
 
 # The hold cells go in before the route that follows, which took setup from 0 to -25 ps in
