@@ -71,7 +71,8 @@
       "+test=overrun",
       "+test=irq",
       "+test=registers",
-      "+test=epochs"
+      "+test=epochs",
+      "+test=random +seed=73"
     ]
   },
   "spec": "doc/spec.rst",
