@@ -8,12 +8,14 @@ to R17 from the second. R18 records the change to the rotation broadcast made
 with the RTL, which alters the architecture. An independent review of R18
 found R19 and the accumulate timing noted in R18's row, and otherwise no fault
 in bit-exactness (2^31 cases in a model, plus simulation), idle power, the
-wording of the requirements or the wire count under the M7 reservation. Every
-finding below has a fix in the specification, except R12, which narrows a
-range instead.
+wording of the requirements or the wire count under the M7 reservation. R20
+was found after RTL freeze while the testbench's random run was written, and
+changed the RTL. Every finding below has a fix in the specification, except
+R12, which narrows a range instead.
 
-Tests are the eleven runs of the top-level testbench (workload, idle, four,
-core_reset, ring_reset, config, drop, overrun, irq, registers, epochs), the
+Tests are the twelve runs of the top-level testbench (workload, idle, four,
+core_reset, ring_reset, config, drop, overrun, irq, registers, epochs,
+random), the
 reference model's self-check or steps of the flow. The status column is filled
 in from the bench and flow results. Every testbench run passes on the RTL. In
 the mutation check the bench kills 24 of 30 mutants drawn from all modules,
@@ -236,3 +238,22 @@ data gate held open.
        totals bit-exact against the model
      - passed (8.65 million tap checks at F = 40, none failing, and bench on
        RTL)
+   * - R20
+     - medium
+     - A commit applied in the cycle in which the sequencer starts an epoch
+       splits across it. The sequencer takes the old enables and ``run`` in
+       that cycle, while the epoch copy, loaded one cycle later, takes the
+       new ``blocks_per_epoch``, ``power_shift``, weights and configuration
+       number. The packet then reports the new configuration number with the
+       old channels, and EPOCH_STATUS names the next epoch as the commit's
+       start. The window is one core cycle at each epoch start.
+     - The core copies the epoch settings one cycle after the enables and
+       ``run`` (a second clock gate on the committed copy), and the idle
+       reload flag of the epoch copy is cleared in that cycle. An epoch that
+       starts on the commit's edge then takes old enables with old settings,
+       and one that starts a cycle later takes new with new.
+     - random: commits at every phase of an epoch start, each packet's
+       configuration number and mask against the commit that set them
+     - open: the directed case at the start cycle is not yet in the bench.
+       The twelve runs pass on the changed RTL, and 400 seeds of the random
+       run with commits allowed at block starts pass.

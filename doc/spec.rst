@@ -829,7 +829,11 @@ number and the weights) are copied from the committed configuration when an
 epoch starts and held while the epoch is open, that is until it has been
 swapped or dropped. Only while no epoch is open and ``run`` is clear does the
 copy follow the committed configuration, and it is then reloaded once after
-each commit. At the swap the readout takes its own copy of the ended epoch's
+each commit. The core copies a commit's enables and ``run`` one cycle before
+its epoch settings. The sequencer takes the enables in the cycle before an
+epoch starts and the epoch copy is loaded in the start cycle, so an epoch that
+starts as a commit is applied takes its enables and its settings from the same
+commit. At the swap the readout takes its own copy of the ended epoch's
 settings, mask and number and holds it until its packet is complete. A packet
 therefore always uses the settings of the epoch it reports, whatever is
 committed while it is built or stalled.
@@ -1064,8 +1068,10 @@ so work that runs after a burst (drain, swap, readout) keeps its clock.
      - packet in progress
    * - Registers beside each macro
      - that macro's chip enable term
-   * - Committed configuration copy
+   * - Committed enables and ``run``
      - commit being applied
+   * - Committed epoch settings
+     - the cycle after a commit is applied
    * - Epoch copy of settings
      - epoch start, or the one reload after a commit while no epoch is open
    * - Readout copy of settings

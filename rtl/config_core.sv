@@ -172,6 +172,7 @@ module config_core #(
   // Crossing: the shadow is held by the ring while the request is high, and the copy is taken
   // only after the synchronised request is seen, under a max delay of one core period.
   logic                   committed_clk;
+  logic                   committed_settings_clk;
   logic [15:0]            committed_blocks;
   logic [4:0]             committed_shift;
   logic [15:0]            committed_config_number;
@@ -194,9 +195,21 @@ module config_core #(
     end
   end
 
+  // The epoch settings are copied one cycle after the enables and run. The sequencer takes
+  // the enables in the cycle before epoch_start and the epoch copy loads at epoch_start, so
+  // an epoch that starts on the edge of a commit gets old enables with old settings, and one
+  // that starts a cycle later gets new ones with new. Copied on the same edge, that epoch
+  // would get the old enables with the new settings and configuration number.
+  clock_gate u_committed_settings_gate (
+    .clk         (clk),
+    .enable      (commit_applied || !local_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (committed_settings_clk)
+  );
+
   // The epoch settings have no reset. Run is 0 after a reset, so a commit always writes them
   // before an epoch can use them.
-  always_ff @(posedge committed_clk) begin
+  always_ff @(posedge committed_settings_clk) begin
     committed_blocks        <= shadow_blocks;
     committed_shift         <= shadow_shift;
     committed_config_number <= shadow_config_number;
@@ -237,7 +250,7 @@ module config_core #(
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       epoch_copy_current <= 1'b1;
-    end else if (commit_apply) begin
+    end else if (commit_applied) begin
       epoch_copy_current <= 1'b0;
     end else if (epoch_load) begin
       epoch_copy_current <= 1'b1;
