@@ -99,9 +99,9 @@ foreach line $net_splits {
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_inputs
 
-# repair_design plans its buffers on estimated wires and left net2868 of run route-5 at
-# 320.9 ps on its routed ones (eco_split.tcl). Functional nets that it did not change and that
-# still read over its own target (80% of 320 ps) get a repeater ahead of their far sinks.
+# repair_design plans its buffers on estimated wires and leaves some nets over the limit on
+# their routed ones (eco_split.tcl). Functional nets that it did not change and that still
+# read over its own target (80% of 320 ps) get a repeater ahead of their far sinks.
 set repaired $held_nets
 dict for {name pins} [net_signatures $block] {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -109,7 +109,7 @@ dict for {name pins} [net_signatures $block] {
   }
 }
 set wire_splits [eco_split_wire_bound $block 256.0 10 3 30.0 $repaired BUFx4_ASAP7_75t_L ecowire 0]
-tee -quiet -append -file $report_file [list puts "\nFunctional nets given a repeater for pins over 256 ps (net, gap in um, sinks moved of sinks, slowest pin in ps, worst setup slack of the moved sinks in ps): [llength $wire_splits]"]
+tee -quiet -append -file $report_file [list puts "\nFunctional nets given a repeater for pins over 256 ps (net, repeater beside the driver or among the sinks, gap in um, sinks moved of sinks, slowest pin in ps, worst setup slack of the moved sinks in ps): [llength $wire_splits]"]
 foreach line $wire_splits {
   tee -quiet -append -file $report_file [list puts "  $line"]
 }

@@ -225,25 +225,32 @@ proc eco_split_slow_nets {block target min_loads held prefix dry_run} {
   return $done
 }
 
-# Functional nets that still read over the target after repair_design: the slow sinks past
-# the widest gap along the net (or the far half, without a gap over gap_min) move behind a
-# repeater at their centre, fed from the net itself, when they are at least min_far. With
-# fewer, the long wire keeps about the same load behind it and the repeater gains nothing. A copy of the driver would load the
-# driver's input net instead, which in a trial overloaded a delay cell's net (465 ps). Only
-# sinks whose worst setup slack is at least slack_min take the repeater's delay, and nets
-# that repair_design changed are skipped, since they have lost their routed parasitics.
-# Net2868 of run route-5 is the case: 11 sinks beside its BUFx5, 16 more 45 um away, which
-# read 320.9 ps on the routed wires after repair_design had left the net alone.
+# Functional nets that still read over the target after repair_design. repair_design plans
+# its buffers on estimated wires and left such nets alone in run route-5 and in the next
+# ECO trial. Two shapes were seen:
+#  - many sinks past a gap: net2868, 11 sinks beside its BUFx5 and 16 more 45 um away
+#    (320.9 ps). The sinks past the widest gap (or the far half, without a gap over gap_min)
+#    move behind a repeater at their centre, fed from the net itself; a copy of the driver
+#    would load the driver's input net instead, which in a trial overloaded a delay cell's
+#    net (465 ps).
+#  - fewer than min_far sinks past the gap behind a weak driver: u_totals_rmw.old_total[23],
+#    one sink 28.6 um from a NAND2x1, read 337.7 ps at the sink and 325.9 at the driver. A
+#    repeater beside the driver then takes the far sinks and the long wire.
+# Only sinks whose worst setup slack is at least slack_min take the repeater's delay, and
+# nets in skip (changed by repair_design, so without routed parasitics) are left alone.
 proc eco_split_wire_bound {block target gap_min min_far slack_min skip buffer prefix dry_run} {
   set done {}
   set count 0
   set lib_buffer [[ord::get_db] findMaster $buffer]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"
-        || [$net getITermCount] < 3 || [dict exists $skip [$net getName]]} {
+        || [$net getITermCount] < 2 || [dict exists $skip [$net getName]]} {
       continue
     }
     lassign [eco_split_sinks $net] axis sorted
+    if {[llength $sorted] == 0} {
+      continue
+    }
     set worst 0.0
     set worst_iterm ""
     foreach sink $sorted {
@@ -256,26 +263,28 @@ proc eco_split_wire_bound {block target gap_min min_far slack_min skip buffer pr
       continue
     }
     set gap 0
-    set cut 1
-    for {set i 1} {$i < [llength $sorted]} {incr i} {
-      set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-      if {$step > $gap} {
-        set gap $step
-        set cut $i
+    set far $sorted
+    if {[llength $sorted] > 1} {
+      set cut 1
+      for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$step > $gap} {
+          set gap $step
+          set cut $i
+        }
+      }
+      set far [eco_split_far_group $net $axis $sorted $cut]
+      if {$gap <= $gap_min * 1000 || $worst_iterm ni [lmap sink $far {lindex $sink 0}]} {
+        set far [eco_split_far_group $net $axis $sorted [expr {[llength $sorted] / 2}]]
       }
     }
-    set far [eco_split_far_group $net $axis $sorted $cut]
-    if {$gap <= $gap_min * 1000 || $worst_iterm ni [lmap sink $far {lindex $sink 0}]} {
-      set far [eco_split_far_group $net $axis $sorted [expr {[llength $sorted] / 2}]]
-    }
-    if {[llength $far] < $min_far} {
-      continue
-    }
+    set beside_driver [expr {[llength $far] < $min_far}]
     set slack 1e9
     foreach sink $far {
       set slack [expr {min($slack, [get_property [eco_split_pin [lindex $sink 0]] slack_max])}]
     }
-    set line [format "%s %.1f %d of %d %.1f %.1f" [$net getName] [expr {$gap / 1000.0}] \
+    set line [format "%s %s %.1f %d of %d %.1f %.1f" [$net getName] \
+                [expr {$beside_driver ? "driver" : "sinks"}] [expr {$gap / 1000.0}] \
                 [llength $far] [llength $sorted] $worst $slack]
     if {$slack < $slack_min} {
       lappend done "$line (kept: setup slack)"
@@ -299,16 +308,18 @@ proc eco_split_wire_bound {block target gap_min min_far slack_min skip buffer pr
         $iterm connect $net
       }
     }
-    set sum_x 0
-    set sum_y 0
     foreach sink $far {
       set iterm [lindex $sink 0]
       $iterm disconnect
       $iterm connect $repeater_net
-      incr sum_x [lindex $sink 1]
-      incr sum_y [lindex $sink 2]
     }
-    $repeater setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    if {$beside_driver} {
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+    } else {
+      set x [expr {round([eco_split_centre $far 1])}]
+      set y [expr {round([eco_split_centre $far 2])}]
+    }
+    $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     incr count
   }
