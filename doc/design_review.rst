@@ -252,8 +252,11 @@ data gate held open.
        reload flag of the epoch copy is cleared in that cycle. An epoch that
        starts on the commit's edge then takes old enables with old settings,
        and one that starts a cycle later takes new with new.
-     - random: commits at every phase of an epoch start, each packet's
-       configuration number and mask against the commit that set them
-     - open: the directed case at the start cycle is not yet in the bench.
-       The twelve runs pass on the changed RTL, and 400 seeds of the random
-       run with commits allowed at block starts pass.
+     - config: 60 commits over one-block epochs, each landing about one
+       core cycle earlier against the next epoch start than the one before
+       (4 cycles before to 6 after, 7 of them in the start cycle), each
+       packet's mask and configuration number and EPOCH_STATUS against the
+       commit that governs its epoch
+     - passed (bench, RTL). On the RTL before the change the config run
+       fails with one error for each of the 7 commits in the start cycle.
+       The random run does not reach the window (400 seeds pass on both).
