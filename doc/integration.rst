@@ -489,20 +489,27 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-The whole sign-off run of run route-5 ended in SIGNOFF FAIL with 25 checks
-passed and the mutants and electrical checks open. Setup, hold, recovery,
-removal and clock pin slew pass in both modes at SS, TT and FF. Every miss is
-a row of the sign-off pending list. Those that concern the chip:
+The views above come from the block of run route-5, on RTL 297a287. The
+whole sign-off run of the next block, run route-6 on the same RTL, ended in
+SIGNOFF FAIL with 26 checks passed and only the mutants check open: setup,
+hold, recovery, removal, clock pin slew and signal slew pass in both modes at
+SS, TT and FF. Those that concern the chip:
 
-* One functional net inside the block (27 loads behind one buffer) reaches
-  333.5 ps slew at SS and 331.0 ps at FF, over the library's 320 ps (16 pins
-  at SS and FF, 15 at TT). The timing above includes its pins, read from the
-  Liberty tables past their slew limit.
+* RTL 297a287 has fault R20 of the design review. A commit applied in the
+  core clock cycle in which an epoch starts gives that epoch the old channel
+  enables with the new settings and configuration number, so its packet
+  names the new configuration with the old mask. The window is one core
+  cycle at each epoch start. The RTL is changed (commit 6e679db), and the
+  block built from it will replace these views.
+* The route-5 views have one functional net inside the block at 333.5 ps
+  slew at SS and 331.0 ps at FF, over the library's 320 ps (16 pins at SS and
+  FF, 15 at TT). The timing above includes its pins, read from the Liberty
+  tables past their slew limit. Route-6 has no such net.
 * The mutants check stands at 24 of 30 caught, where 26 are needed. It does
   not change the views.
-* The block's worst hold is +0.61 ps at FF and its worst setup +7.0 ps at SS,
-  both on internal paths, which leaves no margin if the chip times the block
-  flat from its netlist and SPEF.
+* The block's worst hold is +0.69 ps at FF and its worst setup +6.4 ps at SS
+  in route-6 (+0.61 and +7.0 ps in route-5), both on internal paths, which
+  leaves no margin if the chip times the block flat from its netlist and SPEF.
 
 A rebuilt block will bring new insertion delays and new views.
 

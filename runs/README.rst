@@ -130,6 +130,16 @@ table.
      - 0
      - 19,192 (cell and macro area, sign-off)
      - Fifth pass: wire-bound slew split at the ECO
+   * - route-6
+     - 297a287
+     - finished; whole sign-off run, FAIL
+     - +6.4 (extracted by sign-off)
+     - 0
+     - +0.69 (func and shift, FF)
+     - 0
+     - 0
+     - 19,192 (cell and macro area, sign-off)
+     - Sixth pass: repeaters on wire-bound functional nets
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
