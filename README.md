@@ -116,7 +116,7 @@ The test command, which CI runs, is
 It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. On a clean clone of commit 2f47388 it took 24 minutes on this machine's 15 cores, beside an 11-thread detailed route.
+database. On a clean clone of commit 86662dc it took 16 minutes on this machine's 15 cores, beside an 11-thread detailed route.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
 `route`, `eco`, `eco-swap`, `finish` (each restarts from the stage whose inputs changed;
