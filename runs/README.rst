@@ -140,6 +140,16 @@ table.
      - 0
      - 19,192 (cell and macro area, sign-off)
      - Sixth pass: repeaters on wire-bound functional nets
+   * - route-7
+     - 6e679db
+     - ECO repair; not finished
+     - -33.9 (route stage's extraction)
+     - -191.0
+     - -34.6 (before the ECO)
+     - 0
+     - 0
+     - 18,272 (placed)
+     - Seventh pass: the block of the changed RTL (not finished)
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
