@@ -142,10 +142,10 @@ table.
      - Sixth pass: repeaters on wire-bound functional nets
    * - route-7
      - 6e679db
-     - ECO repair; not finished
-     - -33.9 (route stage's extraction)
-     - -191.0
-     - -34.6 (before the ECO)
+     - ECO and its route; not finished
+     - 0 (ECO's extraction)
+     - 0
+     - -7.15 (func, ECO's extraction)
      - 0
      - 0
      - 18,272 (placed)

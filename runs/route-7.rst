@@ -8,8 +8,8 @@ runs again from synthesis, in a clean clone (commit 6e679db for the stages
 up to routing, then bbff53a, whose later commits touch only the ECO's
 scripts, the testbench and the documents) with ``make ... THREADS=11``.
 This record gives what the run had reached when it was last read: the
-ECO's repair and the start of its whole-block route. Nothing after that has
-run, so none of these figures is a sign-off figure.
+ECO and its whole-block route. Nothing after that has finished, so none of
+these figures is a sign-off figure.
 
 Stages
 ======
@@ -67,9 +67,28 @@ beside the driver::
     u_totals_rmw.old_total\[79\] driver 0.0 1 of 1 299.1 440.2
     net6083 driver 23.8 1 of 2 257.8 611.7
 
+The repair took 347 s and the whole-block route 3,304 s, with 0 violations.
+On the ECO's own extraction (``build/flow/reports/eco.txt``) no pin is over
+the slew limit and setup is met; hold misses by a few picoseconds, which is
+what the swap stage is there for::
+
+    After the ECO, extracted (func)
+    wns max 0.00
+    tns max 0.00
+    worst slack min -7.15
+    tns min -18.20
+    After the ECO, extracted (shift)
+    wns max 0.00
+    tns max 0.00
+    worst slack min -11.24
+    tns min -11.24
+
+Route-5 and route-6 left two slew misses each at this point (up to 343.2
+ps); this one leaves none.
+
 Not done
 ========
 
-The ECO's whole-block route, the threshold-voltage swaps, fill, GDS, the
-whole sign-off run, the project's own scripts, the views and the release run
-have not run on this block.
+The threshold-voltage swaps, fill, GDS, the whole sign-off run, the
+project's own scripts, the views and the release run have not run on this
+block.

@@ -79,8 +79,9 @@ script of ours reports it:
   each commit that lands in the start cycle) and passes on commit 6e679db, which copies the
   epoch settings one cycle after the enables. Every figure above comes from 297a287; the
   views of run route-5 carry the fault. The block must be built again from the changed RTL
-  and signed off before release 1.0; that build, run route-7, has been routed and had
-  reached the ECO's route when it was last read.
+  and signed off before release 1.0; that build, run route-7, has been through the ECO and
+  its route (setup met, hold -7.15 ps and no slew miss on the ECO's extraction), and the
+  swap stage, sign-off and views have not finished.
 - Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. None of the six
   survivors changes a port in any cycle, and the bench may not look inside the design;
   the row gives the reason for each. Three attempts are recorded there: the directed
