@@ -86,15 +86,17 @@ PYTHON_EXE ?= python3
 CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/clock_slew.tcl flow/scan_reorder.tcl flow/modes.tcl flow/platform.tcl $(SDC),,cts)
 ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/platform.tcl $(SDC),,route)
 ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_split.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
+ECO_CLOCK_STAMP := $(call input_stamp,flow/eco_clock.tcl flow/eco_clock_route.tcl flow/eco_split.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco_clock)
 SWAP_STAMP := $(call input_stamp,flow/eco_swap.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco_swap)
 FINISH_STAMP := $(call input_stamp,flow/finish.tcl flow/platform.tcl $(SDC),,finish)
 GDS_STAMP := $(call input_stamp,flow/stream_gds.py,,gds)
 
-.PHONY: cts route eco eco-swap finish
+.PHONY: cts route eco eco-clock eco-swap finish
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco-clock: $(BUILD)/eco_clock.odb
 eco-swap: $(BUILD)/eco_swap.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
@@ -108,7 +110,11 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null
 
-$(BUILD)/eco_swap.odb: $(BUILD)/eco.odb $(SWAP_STAMP)
+$(BUILD)/eco_clock.odb: $(BUILD)/eco.odb $(ECO_CLOCK_STAMP)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_clock.log flow/eco_clock.tcl > /dev/null
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_clock_route.log flow/eco_clock_route.tcl > /dev/null
+
+$(BUILD)/eco_swap.odb: $(BUILD)/eco_clock.odb $(SWAP_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_swap.log flow/eco_swap.tcl > /dev/null
 
 $(BUILD)/final.odb: $(BUILD)/eco_swap.odb $(FINISH_STAMP)

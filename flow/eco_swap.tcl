@@ -1,8 +1,9 @@
-# ECO, third part: threshold-voltage swaps on the routed block, which change no wire
+# ECO, fourth part: threshold-voltage swaps on the routed block, which change no wire
 # The ECO's whole-block route makes new parasitics, and in run route-3 it left a 0.12 ps hold
 # miss and three slew misses that its repair had met on the old wires. A cell of the kit's
 # three flavours has one layout but for its implant layers, so a swap between flavours needs
-# no further route. On the ECO's own extraction, this stage
+# no further route. On the extraction after the ECO and its clock pin patch (eco_clock.tcl),
+# this stage
 #  - speeds up the driver of a clock net whose slowest sink is over the tree's target,
 #  - speeds up the driver of a net with a pin over the slew target (RVT, LVT, SLVT),
 #  - speeds up cells of a setup miss's data path, one flavour at a time, until the endpoint
@@ -31,14 +32,14 @@ set clock_slew_target 70.0
 set max_rounds 6
 
 read_timing_views
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_clock.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_flow_parasitics
 set block [ord::get_db_block]
 set db [ord::get_db]
-read_spef -corner ss $build_dir/eco.spef
-read_spef -corner ff $build_dir/eco.spef
+read_spef -corner ss $build_dir/eco_clock.spef
+read_spef -corner ff $build_dir/eco_clock.spef
 
 set report_file $build_dir/reports/eco_swap.txt
 close [open $report_file w]
