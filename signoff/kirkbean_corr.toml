@@ -41,6 +41,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+# Registers of the RTL whose bits synthesis merged, dropped or renamed. On RTL 6e679db (run
+# route-7) the rtl check paired these by name where it could, and its name pairs of the array
+# bits were wrong: synthesis maps each of the four register arrays into words of several
+# entries, so that a netlist bit such as u_replica_gen.centre_octant[0][4] has no bit of that
+# name in the RTL, whose entries are three bits wide. The check then dropped every pairing by
+# behaviour and listed 11,017 registers as differing, all behind registers that it had left
+# without a partner. Listed here, they are paired by behaviour only: with this list the
+# check proved 38,563 of its 38,564 compare points, and the last one rests on its random
+# cycles. The four arrays alone were not enough (the reset pipeline registers were then
+# left without a partner). On RTL 297a287 the check needed no list (run route-6).
+[[retimed]]
+registers = ["u_*.unit_rst_n", "u_config_core.local_reset_n", "u_ring_node.local_reset_n",
+             "u_tap_array.g_tap*.u_tap.rst_n",
+             "u_config_shadow.weight", "u_tap_array.select_line", "u_tap_array.sideband_select",
+             "u_replica_gen.centre_octant", "u_replica_gen.rotation_sideband",
+             "u_readout.pipe_valid", "u_readout.issue_hold", "u_readout.header_beat",
+             "u_shape_unit.stage4_product", "u_rotator.broadcast_valid", "u_replica_gen.line_valid",
+             "u_replica_gen.stage_b_valid", "u_replica_gen.stage_c_valid"]
+reason = "synthesis merges equal registers (the units' reset pipeline registers, valid bits that run in step, sideband bits that equal others), drops constant bits of a product and of a header word, and maps the bits of four register arrays into words under other names"
+
 # Clock-domain crossings between clk and ring_clk (specification, "Clocks and resets" and
 # "Configuration"). Every control bit crosses through a two-stage sync_cell.
 [[crossing]]
