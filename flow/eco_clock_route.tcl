@@ -54,6 +54,12 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal] || [eco_split_is_tree_pin $iterm]} {
       continue
     }
+    # The tree's dummy loads (buffers and inverters without a load) are not register pins
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]
+        || [string match ICG* $master]} {
+      continue
+    }
     set slew [get_property [eco_split_pin $iterm] slew_max]
     if {$slew > 60.0} {
       incr over
