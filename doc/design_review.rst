@@ -18,13 +18,13 @@ core_reset, ring_reset, config, drop, overrun, irq, registers, epochs,
 random), the
 reference model's self-check or steps of the flow. The status column is filled
 in from the bench and flow results. Every testbench run passes on the RTL. In
-the mutation check the bench kills 24 of 30 mutants drawn from all modules,
-short of the 26 required, and 17 of 20 drawn from the control logic, where 14
-are required. The six survivors of the all-modules draw are judged
-unobservable at the ports: a tap's clock gate held open, the idle reload flag
-of the epoch copy, the reset term of the wipe-off pair gate, the reset term of
-the epoch gate, the reset of the readout swap pulse, and a totals bank's read
-data gate held open.
+the mutation check on RTL 6e679db (run route-8) the bench kills 24 of 30
+mutants drawn from all modules, short of the 26 required, and 17 of 20 drawn
+from the control logic, where 14 are required. The six survivors of the
+all-modules draw are judged unobservable at the ports: a tap's clock gate held
+open, the idle reload flag of the epoch copy, the reset term of the wipe-off
+pair gate, the reset term of the epoch gate, the reset of the readout's close
+and swap registers, and a totals bank's read data gate held open.
 
 .. list-table::
    :header-rows: 1

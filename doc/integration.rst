@@ -11,12 +11,11 @@ registers are described in the interface description, the design in the
 specification.
 
 The block is not signed off. The figures below come from the finished block
-of run route-5, whose whole sign-off run ended in SIGNOFF FAIL. The misses
-that matter to the chip are listed under `Open items`_. Route-5's abstract is
-byte for byte the same as route-4's, so the tables of pins,
-supply pins, rows and reserved stripes that name run route-4 hold for it, and
-its scan chains have the same lengths.
-
+of run route-8 (release 1.0, commit a8a1575, RTL 6e679db), whose whole
+sign-off run ended SIGNOFF OPEN with 26 checks passed and only the mutants
+check open. The misses and limits that matter to the chip are listed under
+`Open items`_. The pins, supply pins and reserved stripes below were read
+from route-8's abstract and are the same as route-4's.
 
 Placement
 =========
@@ -28,7 +27,7 @@ the samples east and the stream west, FS would put the ring south, and S would
 do both. The quarter turns would lay the M4 and M5 pins and the reserved M7
 stripes across their layers' preferred directions.
 
-.. list-table:: Signal pins in block coordinates (run route-4)
+.. list-table:: Signal pins in block coordinates (run route-8)
    :header-rows: 1
    :widths: 10 8 50 8 24
 
@@ -62,7 +61,8 @@ stripes across their layers' preferred directions.
 
 The block needs no spacing of its own. Its cells, grid and obstructions stay
 inside the outline, with the standard-cell rows 1.08 um inside the top and
-bottom edges and 1.51 um inside the sides (run route-4). M1 to M6 are
+bottom edges and 1.51 um inside the sides (run route-4; the floorplan has
+not changed since). M1 to M6 are
 obstructed over the whole outline, so every pin is reached from outside it,
 and the gap between the two instances is set by the pin access that the chip
 needs on the facing edges. Side by side, the stream pins of one instance face
@@ -78,9 +78,9 @@ The chip may route M7 over the block in seven reserved stripes, which carry
 the front-end control and the second antenna's sample routes. Each stripe runs
 the full height of the block (y = 0 to 166.05 um), is 11.07 um wide (about 170
 tracks at the 64 nm M7 pitch) and holds no wire or via of the block. Together
-they take 33.3% of the width at a pitch of 33.21 um (run route-4).
+they take 33.3% of the width at a pitch of 33.21 um (run route-8).
 
-.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-4)
+.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-8)
    :header-rows: 1
 
    * - Stripe
@@ -123,7 +123,7 @@ Views
 ``make views`` writes the views of the finished block into ``build/views``,
 and ``make check-views`` reads them back against the finished layout and its
 own timing. None of them is kept in the repository. The set written from run
-route-5 passed every item of that check (49 items).
+route-8 passed every item of that check (49 items).
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ derates the models agree with the block's own timing to 0.1 ps on setup and
 hold and to 0.8 ps on clock to output. Against the block's derated timing they
 are optimistic by the amounts below.
 
-.. list-table:: Model against the block's derated timing, ps (check of the views, run route-5)
+.. list-table:: Model against the block's derated timing, ps (check of the views, run route-8)
    :header-rows: 1
 
    * - Corner
@@ -189,13 +189,13 @@ are optimistic by the amounts below.
      - Hold
      - Clock to output at 10 fF
    * - SS
-     - 27 to 36
-     - 25 to 29
-     - 32 to 41
+     - 25 to 36
+     - 23 to 27
+     - 29 to 39
    * - FF
-     - 16 to 22
-     - 15 to 16
-     - 19 to 23
+     - 15 to 22
+     - 14 to 17
+     - 17 to 21
 
 The check compares ``smp_valid`` and ``axis_tready`` for setup and hold and
 ``axis_tdata[0]`` and ``epoch_irq`` for clock to output, on both edges.
@@ -218,7 +218,7 @@ are the minimum and maximum clock tree path (rising edge) of the models, and
 they are what a chip tree tool reads. The port budgets count from a register
 near the mean (see `Port budgets`_).
 
-.. list-table:: Insertion delay, ps (run route-5)
+.. list-table:: Insertion delay, ps (run route-8)
    :header-rows: 1
 
    * - Clock
@@ -232,38 +232,38 @@ near the mean (see `Port budgets`_).
    * - ``clk``
      - SS
      - 11,596
-     - 391.4
-     - 465.2
-     - 521.1
-     - 357.1
-     - 500.8
+     - 373.3
+     - 423.2
+     - 475.2
+     - 341.2
+     - 455.7
    * - ``clk``
      - FF
      - 11,596
-     - 236.0
-     - 282.0
-     - 324.1
-     - 223.2
-     - 317.9
+     - 226.0
+     - 255.1
+     - 290.1
+     - 213.1
+     - 284.8
    * - ``ring_clk``
      - SS
      - 846
-     - 169.0
-     - 208.6
-     - 221.9
-     - 145.2
-     - 204.4
+     - 159.0
+     - 195.7
+     - 209.9
+     - 135.7
+     - 193.8
    * - ``ring_clk``
      - FF
      - 846
-     - 105.6
-     - 128.6
-     - 142.4
-     - 96.3
-     - 137.0
+     - 97.0
+     - 119.5
+     - 128.2
+     - 87.7
+     - 122.8
 
-The SRAM clock pins hang on the register tree and arrive at 425 to 437 ps at SS
-and 254 to 269 ps at FF.
+The SRAM clock pins hang on the register tree and arrive at 401 to 414 ps at SS
+and 245 to 251 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-flop synchroniser of its own domain, and each can be
@@ -385,7 +385,7 @@ Power
 Power enters on the M9 straps, which are the supply pins. Each is 1.6 um wide
 and runs from y = 1.07 to 164.98 um, and the chip's grid joins them from above.
 
-.. list-table:: M9 supply pins, left edge x in um (run route-4)
+.. list-table:: M9 supply pins, left edge x in um (run route-8)
    :header-rows: 1
    :widths: 10 90
 
@@ -400,12 +400,12 @@ The specification limits the static IR drop to 2% per rail (14 mV of 0.7 V),
 measured from the M9 pins, with these macro powers: 2.0 mW for each of the four
 ``fakeram_256x128`` totals banks, 1.5 mW for the ``fakeram7_64x256`` state RAM
 and 1.0 mW for the ``fakeregfile_128x64`` sample RAM. The block's own worst
-drop is 1.42% (9.95 mV, sign-off, run route-5). The drop of the chip's grid up
-to the M9 pins adds to it, so of a 2% chip limit 0.58% (4.0 mV) is left for the
-top. The sign-off run puts the whole block with its macros at 42.9 mW at TT
-(run route-5).
+drop is 1.43% (9.99 mV on VDD; 1.41%, 9.85 mV, on VSS; sign-off, run route-8),
+at the sample RAM. The drop of the chip's grid up to the M9 pins adds to it, so
+of a 2% chip limit 0.57% (4.0 mV) is left for the top. The sign-off run puts
+the whole block with its macros at 42.71 mW at TT (run route-8).
 
-.. list-table:: Standard-cell power at TT, power script (run route-5)
+.. list-table:: Standard-cell power at TT, power script (run route-8)
    :header-rows: 1
 
    * - Load
@@ -416,27 +416,27 @@ top. The sign-off run puts the whole block with its macros at 42.9 mW at TT
      - Result
    * - full load
      - 16
-     - 28.63
+     - 28.26
      - 100%
      -
      -
    * - four channels
      - 4
-     - 8.95
-     - 31.3%
+     - 8.83
+     - 31.2%
      - 35%
      - met
    * - idle, samples flowing
      - 0
-     - 2.39
-     - 8.4%
+     - 2.34
+     - 8.3%
      - 15%
      - met
 
 The power script runs the testbench on the finished netlist and reads the
 activity at TT with parasitics estimated from placement. Of the idle power,
-1.52 mW is in the clock tree (run route-5); on route-3's block, where it was
-split by position, most of it was in the trunk above the clock gates.
+1.50 mW (64%) is in the clock tree (run route-8); on route-3's block, where it
+was split by position, most of it was in the trunk above the clock gates.
 
 
 Scan
@@ -444,10 +444,10 @@ Scan
 
 Scan uses mux-D flops (``SDFH``), which have only a QN output, so the data
 inverts at every flop and a chain of odd length returns its pattern inverted.
-The 12,438 scan flops of run route-5 form 17 chains, stitched again by clock
+The 12,438 scan flops of run route-8 form 17 chains, stitched again by clock
 leaf after the clock tree. The four reset synchroniser flops are not scanned.
 
-.. list-table:: Chains (run route-5, traced on the finished netlist and shifted in simulation)
+.. list-table:: Chains (run route-8, traced on the finished netlist and shifted in simulation)
    :header-rows: 1
 
    * - Chains
@@ -489,29 +489,16 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-The views above come from the block of run route-5, on RTL 297a287. The
-whole sign-off run of the next block, run route-6 on the same RTL, ended in
-SIGNOFF FAIL with 26 checks passed and only the mutants check open: setup,
-hold, recovery, removal, clock pin slew and signal slew pass in both modes at
-SS, TT and FF. Those that concern the chip:
+The views above come from the block of run route-8 (release 1.0). Its whole
+sign-off run ended in SIGNOFF OPEN with 26 checks passed and only the
+mutants check open; setup, hold, recovery, removal, clock pin slew and
+signal slew pass in both modes at SS, TT and FF. Those that concern the chip:
 
-* RTL 297a287 has fault R20 of the design review. A commit applied in the
-  core clock cycle in which an epoch starts gives that epoch the old channel
-  enables with the new settings and configuration number, so its packet
-  names the new configuration with the old mask. The window is one core
-  cycle at each epoch start. The RTL is changed (commit 6e679db), and the
-  block built from it will replace these views.
-* The route-5 views have one functional net inside the block at 333.5 ps
-  slew at SS and 331.0 ps at FF, over the library's 320 ps (16 pins at SS and
-  FF, 15 at TT). The timing above includes its pins, read from the Liberty
-  tables past their slew limit. Route-6 has no such net.
 * The mutants check stands at 24 of 30 caught, where 26 are needed. It does
   not change the views.
-* The block's worst hold is +0.69 ps at FF and its worst setup +6.4 ps at SS
-  in route-6 (+0.61 and +7.0 ps in route-5), both on internal paths, which
-  leaves no margin if the chip times the block flat from its netlist and SPEF.
-
-A rebuilt block will bring new insertion delays and new views.
+* The block's worst hold is +2.67 ps at FF and its worst setup +8.8 ps at SS,
+  both on internal paths, which leaves little margin if the chip times the
+  block flat from its netlist and SPEF.
 
 Other limits of the hand-off:
 

@@ -142,14 +142,24 @@ table.
      - Sixth pass: repeaters on wire-bound functional nets
    * - route-7
      - 6e679db
-     - ECO and its route; not finished
-     - 0 (ECO's extraction)
+     - finished; whole sign-off run, FAIL; then the clock pin patch, routed
+     - +13.3 (extracted by sign-off)
      - 0
-     - -7.15 (func, ECO's extraction)
+     - +2.70 (func and shift, FF)
      - 0
      - 0
-     - 18,272 (placed)
-     - Seventh pass: the block of the changed RTL (not finished)
+     - 19,187 (cell and macro area, sign-off)
+     - Seventh pass: the block of the changed RTL
+   * - route-8
+     - 6e679db
+     - finished; whole sign-off run OPEN (mutants only); release run FAIL on mutants
+     - +8.8 (extracted by sign-off)
+     - 0
+     - +2.67 (func and shift, FF)
+     - 0
+     - 0
+     - 19,187 (cell and macro area, sign-off)
+     - Eighth pass: the release block, built from a clean checkout
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.

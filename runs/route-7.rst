@@ -1,15 +1,16 @@
-=========================================================
-Seventh pass: the block of the changed RTL (not finished)
-=========================================================
+============================================
+Seventh pass: the block of the changed RTL
+============================================
 
 Commit 6e679db changed the RTL for design review R20: the core now copies a
 commit's epoch settings one cycle after its enables and ``run``. Every stage
 runs again from synthesis, in a clean clone (commit 6e679db for the stages
 up to routing, then bbff53a, whose later commits touch only the ECO's
 scripts, the testbench and the documents) with ``make ... THREADS=11``.
-This record gives what the run had reached when it was last read: the
-ECO and its whole-block route. Nothing after that has finished, so none of
-these figures is a sign-off figure.
+The run went through the ECO, the swaps and a whole sign-off run, which
+failed on one clock pin and on the RTL equivalence check; the clock pin patch
+that followed was routed, and the run's build folder was lost before its
+swap stage had finished.
 
 Stages
 ======
@@ -86,9 +87,101 @@ what the swap stage is there for::
 Route-5 and route-6 left two slew misses each at this point (up to 343.2
 ps); this one leaves none.
 
-Not done
-========
+Swaps, fill and the first sign-off run
+======================================
 
-The threshold-voltage swaps, fill, GDS, the whole sign-off run, the
-project's own scripts, the views and the release run have not run on this
-block.
+The swap stage, fill and GDS followed (commit 99451ac's flow, the same as
+bbff53a's up to there). ``make signoff THREADS=8`` took 41 min 54 s and
+ended with SIGNOFF FAIL: 25 checks passed; ``rtl`` and ``clocks`` failed;
+mutants open (its pending row). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-7, first sign-off run
+   * - setup, ``func``, SS (extracted by sign-off)
+     - +13.3 ps
+   * - hold, FF, both modes
+     - +2.70 ps
+   * - clock pin slew at TT (limit 60 ps)
+     - 75.8 ps on ``u_totals_ram_2.chip_enable$_SDFF_PN0_/CLK``, 1 of
+       12,442 pins over, in ``func`` and ``shift``
+   * - static IR drop
+     - 1.427% (9.99 mV)
+   * - power, 16 channels, TT (sign-off)
+     - 42.71 mW
+   * - standard-cell area (sign-off)
+     - 11,731.6 um2
+   * - wire length
+     - 640,140 um
+   * - cells, synthesised (sign-off's count) and placed
+     - 73,774 and 80,995
+   * - utilisation
+     - 51.44%
+   * - line and branch coverage
+     - 97.67% and 97.70%
+   * - mutants, all modules and control logic
+     - 25 of 30 and 17 of 20
+   * - burst and channel switch
+     - 137 and 10 cycles
+
+The project's own scripts passed on the same block: the scan shift
+simulation of all 17 chains, the four-state reset check, the power script
+(idle 8.29%, 2.343 mW; four channels 31.24%, 8.829 mW), the SLVT share
+(9.6%, 7,740 of 80,995 cells) and the floorplan check (0 failures); the
+clock arrival report ran.
+
+The RTL equivalence check
+-------------------------
+
+The ``rtl`` check pairs the registers of the RTL and of the synthesised
+netlist by name, and reported 11,017 of 12,409 registers and six address
+inputs of the state RAM as different. Synthesis of the changed RTL merges
+equal registers (the units' reset pipeline registers, valid bits that run in
+step, sideband bits that equal others), drops constant bits of a product and
+of a header word, and maps the bits of four register arrays into words under
+other names; a register without a partner then made every register that it
+feeds differ. Three probe configurations were run: with only the reset
+registers listed as retimed, 1,894 registers still differed; with only the
+four arrays, the check failed as well; with the full list now under
+``[[retimed]]`` in the sign-off configuration (commit 99451ac), the check
+passed (7 of 7 items) in 475 s, with 38,563 of 38,564 compare points
+proved and the last one, ``u_readout.pending_channels[1]``, resting on
+20,000 random cycles.
+
+The clock pin patch
+-------------------
+
+The one pin over the limit sits on a trunk net of the tree
+(``clknet_2_2_0_clk_regs``) that also drives tree buffers; the ECO's split
+for clock pins takes leaf nets only. Commit ca6d0bc adds a stage,
+``make eco-clock``, between the ECO and the swaps: a register or macro
+clock pin over 60 ps at SS on a net that also drives tree buffers moves to
+the nearest leaf net whose delay its setup and hold allow, with a delay cell
+at a data input whose hold would not, and the block is routed again.
+
+Routing only the changed nets was tried twice on this block before the
+stage took a whole-block route: with 8 threads the detailed router stopped
+with DRT-1231 on ``u_rotator.sideband_register[32]$_DFF_P_/SE`` after about
+20 minutes; with 11 threads and that net's wires removed, it stopped with
+DRT-1231 on ``u_totals_rmw.stage2_data[33]$_DFF_P_/SE`` in its third pass
+after about 41 minutes. Neither net was touched by the patch.
+
+The stage then ran (``make build/flow/final.gds THREADS=11``): the
+selection took 108 s and moved one pin,
+``u_totals_ram_2.chip_enable$_SDFF_PN0_/CLK`` (86.3 ps at SS) from
+``clknet_2_2_0_clk_regs`` to ``ecoleaf_2_net``, 7.0 um away (leaf delay
+51.7 ps at SS and 26.6 ps at FF; setup from the register 564.6 ps), with one
+delay cell at its scan input, whose hold was 19.4 ps; four nets changed.
+The whole-block route took 2,704.8 s and ended with 0 violations (24,189
+after its first pass); on its own extraction setup was met and hold was
+-7.10 ps in ``func`` and -3.84 ps in ``shift``, for the swap stage to mend.
+The stage's last report line, "Register and macro clock pins over 60 ps at
+SS", counted the tree's dummy loads as well (4, worst 72.4 ps on
+``clkload991/A``, all of them dummy loads); commit a8a1575 counts register
+and macro pins only.
+
+The build folder of this run was lost before the swap stage of the patched
+block had finished, so the block was built again from a clean checkout
+(run route-8).

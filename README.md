@@ -5,98 +5,103 @@ channels time-share one datapath at 1.023 GHz, each with 40 fine taps at 0.1-chi
 and four code-only sideband correlators, summed into 32-bit epoch totals that leave on a
 128-bit AXI4-Stream with a phase snapshot and a multipath shape metric per channel.
 Firmware configures it over a 100 MHz register ring. It is one flat hard macro in ASAP7
-with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the ports and
-registers are in [doc/interface.rst](doc/interface.rst).
+with six SRAM macros. The specification is [Kirkbean-CORR specification](doc/spec.rst); the ports and
+registers are in its [interface description](doc/interface.rst).
 
-![Routed layout (run route-6)](runs/final.png)
+**Release 1.0** is the block built from commit a8a1575 (run route-8). It goes out with
+one listed miss: the mutants check catches 24 of 30 mutants drawn from all modules, where
+the specification asks for at least 85% (26 of 30); the survivors change no port in any cycle (see
+[signoff/pending](signoff/pending)). Its whole sign-off run ended SIGNOFF OPEN with only that row open, and the `--release` run, which allows nothing open, ended SIGNOFF FAIL on it alone. The release notes are in
+[Kirkbean-CORR release 1.0 notes](doc/release_notes.rst).
 
-The picture is the routed block of run route-6: the sample RAM on the west edge, the state
-RAM west of centre on the south edge, the four totals banks in facing pairs on the
-south-east, the tap array and the rest of the logic above them. The placed block is in
-[runs/place.png](runs/place.png).
+![Routed layout (run route-8)](runs/final.png)
+
+The picture is the finished block of run route-8: the sample RAM on the west edge, the
+state RAM west of centre on the south edge, the four totals banks in facing pairs on the
+south-east, the tap array and the rest of the logic above them. The placed block of an
+earlier run is in [runs/place.png](runs/place.png).
 
 ## Targets and results
 
-Figures name the run (records in [runs/](runs/README.rst)) and the RTL commit they come
-from. The block is not signed off. Its last whole sign-off run (run route-6, RTL 297a287,
-the ECO and later stages built in a clean checkout of commit 105d3bc by `make
-build/flow/final.gds THREADS=11` and `make signoff THREADS=4`, with the stages before the
-ECO taken over from run route-4, whose inputs are unchanged) gave SIGNOFF FAIL with 26
-checks passed and mutants open. Every timing item of both modes at SS, TT and FF passed,
-and so did clock pin slew and signal slew; the electrical check failed only because its
-pending row had nothing left to hold open, and the row is removed. That block meets every
-physical target, but it carries a fault that the testbench found later (design review
-R20), and the RTL has changed since (commit 6e679db). A block built from the changed RTL
-has not been finished, so the figures below are those of RTL 297a287. Every miss is a row
-in [signoff/pending](signoff/pending).
+Figures name the run (records in [runs/](runs/README.rst)) and the commit they come from.
+Run route-8 built the block from a clean checkout of commit a8a1575 (RTL 6e679db) with
+`make build/flow/final.gds THREADS=11` and `make signoff THREADS=8`. Its whole sign-off
+run ended SIGNOFF OPEN with 26 checks passed and only mutants open, on its pending row; the
+block is therefore not signed off. Every physical target is met.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +6.4 ps (sign-off, extracted) | route-6, 297a287 |
-| hold, `func` | slack >= 0 | +0.69 ps at FF, met at SS, TT and FF | route-6, 297a287 |
-| hold and removal, `shift` | slack >= 0 | hold +0.69 ps at FF; removal +46.0 ps at FF; met at SS, TT and FF | route-6, 297a287 |
-| clock pin slew | at most 60 ps at TT | 53.0 ps worst, none of 12,448 clock pins over | route-6, 297a287 |
-| signal slew | Liberty's 320 ps | 299.0 ps worst (SS), none over at SS, TT or FF | route-6, 297a287 |
-| port registers | within 5% of the period (48.9 ps) of the mean arrival | met (clocks check); the run printed no figure, route-5 read 46.9 ps at SS | route-6, 297a287 |
-| clock tree | | clk: 11,596 registers at 393.3 to 527.3 ps at SS, mean 465.2 ps, skew 134.0 ps; macros 427 to 437 ps (finished block) | route-6, 297a287 |
-| ring clock, 10 ns | slack >= 0 | met (sign-off, both modes) | route-6, 297a287 |
-| modes `func` and `shift` | both constrained | sdc, constrained and exceptions pass in both modes | route-6, 297a287 |
-| clock-domain crossings | every crossing listed | 9 entries, all pass | route-6, 297a287 |
-| outline | 1.4 : 1 at 48%, die at most 38,700 um2 | die 232.47 x 166.05 um (38,601.6 um2), 48.0% at floorplan, 51.5% placed | route-6, 297a287 |
-| pin sides | samples west, stream east, ring north | 253 pins, none misplaced | route-6, 297a287 |
-| layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, nothing above M7; straps on M8 and M9 | route-6, 297a287 |
-| M7 reservation | a third of the tracks | 7 stripes, 33.3% of the width, no supply inside; open in the LEF | route-6, 297a287 |
-| SLVT share | at most 32% of cells | 11.7% | route-6, 297a287 |
-| static IR drop | at most 2% per rail | 1.42% (9.95 mV) | route-6, 297a287 |
-| DRC, LVS, routing | clean | clean | route-6, 297a287 |
-| power, 16 channels | | 42.9 mW with macros (sign-off, TT); 28.63 mW standard cells (power script) | route-6, 297a287 |
-| idle power | at most 15% of full load | 8.4%, 2.39 mW (power script, TT, finished block) | route-6, 297a287 |
-| four-channel power | at most 35% of full load | 31.3%, 8.95 mW (power script, as above) | route-6, 297a287 |
-| burst | at most 140 cycles | 137 | route-6, 297a287 |
-| channel switch | at most 12 cycles | 10 | route-6, 297a287 |
-| size | about 50,000 cells (ceiling 100,000) | 73,622 cells synthesised (sign-off's count), 80,470 placed without taps and fill | route-6, 297a287 |
+| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +8.8 ps (sign-off, extracted) | route-8, a8a1575 |
+| hold, `func` | slack >= 0 | +2.67 ps at FF, +21.7 ps at SS, met at SS, TT and FF | route-8, a8a1575 |
+| hold and removal, `shift` | slack >= 0 | hold +2.67 ps at FF; removal +48.3 ps at FF; met at SS, TT and FF | route-8, a8a1575 |
+| clock pin slew | at most 60 ps at TT | 48.5 ps worst, none of 12,442 clock pins over | route-8, a8a1575 |
+| signal slew | Liberty's 320 ps | 269.6 ps worst (SS), none over at SS, TT or FF | route-8, a8a1575 |
+| port registers | within 5% of the period (48.9 ps) of the mean arrival | 42.5 ps at SS, 30.1 at TT, 22.1 at FF; none of 272 over | route-8, a8a1575 |
+| clock tree | | clk: 11,596 registers at 373.3 to 475.2 ps at SS, mean 423.2 ps, skew 101.9 ps; macros 401 to 414 ps (finished block, clock arrival report) | route-8, a8a1575 |
+| ring clock, 10 ns | slack >= 0 | met (sign-off, both modes) | route-8, a8a1575 |
+| modes `func` and `shift` | both constrained | sdc, constrained and exceptions pass in both modes | route-8, a8a1575 |
+| clock-domain crossings | every crossing listed | 9 entries, all pass | route-8, a8a1575 |
+| outline | 1.4 : 1 at 48%, die at most 38,700 um2 | die 232.47 x 166.05 um (38,601.6 um2), 48.0% at floorplan, 51.4% placed | route-8, a8a1575 |
+| pin sides | samples west, stream east, ring north | 253 pins, none misplaced | route-8, a8a1575 |
+| layers | signal M1 to M7, power M8 and M9 | signal M2 to M7, nothing above M7; straps on M8 and M9 | route-8, a8a1575 |
+| M7 reservation | a third of the tracks | 7 stripes, 33.3% of the width, no supply inside; open in the LEF | route-8, a8a1575 |
+| SLVT share | at most 32% of cells | 9.6% (7,739 of 80,996 cells) | route-8, a8a1575 |
+| static IR drop | at most 2% per rail | 1.43% (9.99 mV) on VDD, 1.41% on VSS | route-8, a8a1575 |
+| DRC, LVS, routing | clean | clean (258 rules; 0 of 80,817 nets open) | route-8, a8a1575 |
+| power, 16 channels | | 42.71 mW with macros (sign-off, TT); 28.26 mW standard cells (power script) | route-8, a8a1575 |
+| idle power | at most 15% of full load | 8.3%, 2.34 mW (power script, TT, finished block) | route-8, a8a1575 |
+| four-channel power | at most 35% of full load | 31.2%, 8.83 mW (power script, as above) | route-8, a8a1575 |
+| burst | at most 140 cycles | 137 | route-8, a8a1575 |
+| channel switch | at most 12 cycles | 10 | route-8, a8a1575 |
+| mutants | at least 85% caught (26 of 30), 70% in control logic (sign-off's bars) | 24 of 30 (80%), **missed**; 17 of 20 in control logic | route-8, a8a1575 |
+| line and branch coverage | at least 90% | 97.67% of lines, 97.70% of branches | route-8, a8a1575 |
+| size | about 50,000 cells (ceiling 100,000) | 73,774 cells synthesised (sign-off's count), 80,996 in the finished block (the floorplan check's count) | route-8, a8a1575 |
 
 ## What is closed and what is open
 
 Closed: the whole RTL at full size with `FINE_TAPS` 40, the reference model and its cases,
-the testbench's twelve runs on RTL (on the synthesised and final netlists, the eleven runs
-that the bench had at run route-6), line and branch coverage above 90%, the constraints for both modes, the crossings, and the layout
-through fill and GDS with DRC, LVS, routing, grid, IR drop, equivalence and the port
-register skew passing. Setup, hold, recovery, removal, clock pin slew and signal slew pass
-in both modes at SS, TT and FF on sign-off's extraction (run route-6, RTL 297a287). The
-hand-off views are written by `make views` and pass `make check-views` on the block of run
-route-5. The project's own scripts pass on the block of run route-6: the scan shift
-simulation of all 17 chains, the four-state reset check, the power script, the floorplan,
-layer and scan check, and the clock arrival report.
+the testbench's twelve runs on RTL and on the synthesised and final netlists, line and
+branch coverage above 90%, the constraints for both modes, the crossings, and the layout
+through fill and GDS with DRC, LVS, routing, grid, IR drop, RTL and netlist equivalence
+and the port register skew passing. Setup, hold, recovery, removal, clock pin slew and
+signal slew pass in both modes at SS, TT and FF on sign-off's extraction (run route-8).
+The hand-off views are written by `make views` from the block of run route-8 and pass
+`make check-views` (49 items). The project's own scripts pass on the same block: the
+scan shift simulation of all 17 chains, the four-state reset check, the power script,
+the floorplan, layer and scan check, and the clock arrival report.
 
-Open, each a row in [signoff/pending](signoff/pending) where the sign-off command or a
-script of ours reports it:
+Open, each a row in [signoff/pending](signoff/pending) where the sign-off command reports
+it:
 
-- The block of the changed RTL. Fault R20 of the design review: a commit applied in the
-  cycle in which the sequencer starts an epoch gave that epoch the old enables with the new
-  settings and configuration number, so its packet named the wrong configuration. The
-  config run's sweep of commits across epoch starts fails on RTL 297a287 (7 errors, one for
-  each commit that lands in the start cycle) and passes on commit 6e679db, which copies the
-  epoch settings one cycle after the enables. Every figure above comes from 297a287; the
-  views of run route-5 carry the fault. The block must be built again from the changed RTL
-  and signed off before release 1.0; that build, run route-7, has been through the ECO and
-  its route (setup met, hold -7.15 ps and no slew miss on the ECO's extraction), and the
-  swap stage, sign-off and views have not finished.
 - Mutants: 24 of 30 caught in the all-modules draw, where 26 are needed. None of the six
   survivors changes a port in any cycle, and the bench may not look inside the design;
   the row gives the reason for each. Three attempts are recorded there: the directed
-  runs, a reset swept over 160 cycles around a packet header, and the random run.
-- The ECO still routes the whole block again. Routing only the changed nets and their
-  neighbours crashed the detailed router with signal 11 for the third time in route-3,
-  and a probe on route-4's block stopped with DRT-1231 after 53 minutes. What that route
-  changes, the swap stage (`eco-swap`) mends where a threshold-voltage swap can: in
-  route-6 it took setup from -35.8 to +6.4 ps and hold from -8.3 to +0.69 ps.
-- The ECO's repeater rule for weak drivers with one or two far sinks (commit a2a1d89) has
-  not yet run through a route.
+  runs, a reset swept over 160 cycles around a packet header, and the random run. Run
+  route-7's first sign-off run counted 25, with tap 14's clock gate held open caught;
+  run route-8 and CI on the same commit count it as a survivor.
+- The ECO and the clock pin stage route the whole block again. Routing only the changed
+  nets crashed the detailed router with signal 11 three times in route-3, and stopped with
+  DRT-1231 on nets that the change had not touched in a probe on route-4's block and twice
+  on route-7's (after about 20 and 41 minutes). The swap stage (`eco-swap`) mends what
+  the new route changes where a threshold-voltage swap can: in route-8 it took hold from
+  -7.10 to +2.67 ps with four swaps.
+- The `--release` run (`signoff run signoff/kirkbean_corr.toml --release -j 6`, on the block of
+  run route-8 after `make views` and `make check-views`) ended SIGNOFF FAIL with 27 checks
+  passed and only mutants failed, in 2,254 s.
 
 Open area work: the delay-oriented ABC script costs about 15,800 cells at 40 taps against
 Yosys's own script (run synth-trial). Its sizing steps take the longest path as their
 target, since the script sets none.
+
+## Release 1.0
+
+Release 1.0 is the block of run route-8, built from commit a8a1575; the commits after it
+change only the records and documents. Its hand-off views are built by `make views` and
+read back by `make check-views`; chip integration's notes are in
+[Kirkbean-CORR integration notes](doc/integration.rst), and the release notes in
+[Kirkbean-CORR release 1.0 notes](doc/release_notes.rst). It is not signed off: the mutants check
+is a listed miss after three attempts, and the `--release` run (SIGNOFF FAIL, on mutants alone,) is recorded in
+the run record "Eighth pass: the release block, built from a clean checkout" ([runs/](runs/README.rst)).
 
 ## RTL freeze
 
@@ -105,9 +110,9 @@ change. One change followed from a failing test: commit 6e679db copies a commit'
 settings one cycle after its enables and `run` (design review R20), because a commit
 applied in an epoch's start cycle split across that epoch; the config run's sweep of
 commits across epoch starts fails on 297a287 and passes on 6e679db. The change adds one
-clock gate and no port. Synthesis counted 73,780 cells against 73,628 before (Yosys's
-statistics; the rebuild, run route-7, has not finished). From here an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+clock gate and no port. Synthesis counts 73,780 cells (Yosys's statistics) against 73,628
+before, and sign-off counts 73,774 (run route-8). From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Building and testing
 
@@ -118,13 +123,15 @@ The test command, which CI runs, is
 It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. On a clean clone of commit 86662dc it took 16 minutes on this machine's 15 cores, beside an 11-thread detailed route.
+database. On a clean clone of commit a8a1575 it took 16 min 33 s on this machine's 15 cores, beside
+the flow's placement and clock tree at 11 threads.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
-`route`, `eco`, `eco-swap`, `finish` (each restarts from the stage whose inputs changed;
-`eco` repairs clock slew, signal slew, setup and hold on the extracted routed block and
-routes the block again; `eco-swap` then mends what that route left by threshold-voltage
-swaps, which change no wire), `make views` (the hand-off views in build/views: Liberty at SS, TT and FF, LEF
+`route`, `eco`, `eco-clock`, `eco-swap`, `finish` (each restarts from the stage whose
+inputs changed; `eco` repairs clock slew, signal slew, setup and hold on the extracted
+routed block and routes the block again; `eco-clock` moves a register clock pin left on a
+trunk net of the tree to a leaf net and routes the block again; `eco-swap` then mends what
+those routes left by threshold-voltage swaps, which change no wire), `make views` (the hand-off views in build/views: Liberty at SS, TT and FF, LEF
 abstract, netlist, SPEF, GDS, the constraints of both modes and a manifest),
 `make check-views` (reads the views back against the finished layout and its own timing),
 `make check-floorplan`, `make power NETLIST=build/flow/final.odb` (the power script: idle,
@@ -135,9 +142,11 @@ the finished block), `make xcheck` (the four-state reset check of the RTL in Ica
 `make bench`, `make cases` (regenerates the test cases from the reference model) and
 `make signoff` (the whole sign-off run on the finished layout, which renews
 runs/signoff.csv, then the project's own scripts on it). `THREADS` pins the thread count
-(default 4); run route-5 used `make signoff THREADS=11`, and its stages from the ECO on
-and the sign-off run took about 1 h 44 min (route-4's, from the clock tree on, 2 h 58 min).
-Run route-6 built its stages at 11 threads and ran sign-off at 4 (about 47 minutes). The targets that read the finished block (`views` aside) build nothing, and
+(default 4), and a run repeats exactly at the same count. Run route-8 built every stage
+from an empty build folder with `make build/flow/final.gds THREADS=11` in 4 h 34 min
+(the route stage and the two whole-block routes of the ECO and the clock pin stage took
+76, 70 and 72 minutes of it, at about 30 GB), and `make signoff THREADS=8` took 53 minutes.
+The targets that read the finished block (`views` aside) build nothing, and
 `power` and `scan-sim` rebuild the database they are given when a flow script has changed.
 build/ may be a link to a folder outside the checkout; every result is rebuilt from the
 committed files by `make signoff`.
@@ -161,5 +170,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. No kit file is copied into the reposit
 | flow/ | the Yosys and OpenROAD scripts, one per stage |
 | scripts/ | the floorplan check, the power script, the scan shift simulation and the reset check |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review, integration notes |
+| doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | run table, run records and the layout picture |
