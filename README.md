@@ -6,7 +6,7 @@ and four code-only sideband correlators, summed into 32-bit epoch totals that le
 128-bit AXI4-Stream with a phase snapshot and a multipath shape metric per channel.
 Firmware configures it over a 100 MHz register ring. It is one flat hard macro in ASAP7
 with six SRAM macros. The specification is [Kirkbean-CORR specification](doc/spec.rst); the ports and
-registers are in its [interface description](doc/interface.rst).
+registers are in [Kirkbean-CORR interface](doc/interface.rst).
 
 **Release 1.0** is the block built from commit a8a1575 (run route-8). It goes out with
 one listed miss: the mutants check catches 24 of 30 mutants drawn from all modules, where
