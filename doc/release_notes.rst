@@ -3,8 +3,8 @@ Kirkbean-CORR release 1.0 notes
 ===============================
 
 Release 1.0 is not signed off. It goes out with one listed miss: the mutants
-check catches 24 of 30 mutants drawn from all modules, where the
-specification asks for at least 85% (26 of 30). None of the survivors changes
+check catches 24 of 30 mutants drawn from all modules, where sign-off's
+bar is at least 85% (26 of 30). None of the survivors changes
 a port in any cycle, so no run of the testbench, which may not look inside the
 design, can tell them from the design; three attempts to catch them are
 recorded in the pending list. The release run (``signoff run

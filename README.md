@@ -10,7 +10,7 @@ registers are in [Kirkbean-CORR interface](doc/interface.rst).
 
 **Release 1.0** is the block built from commit a8a1575 (run route-8). It goes out with
 one listed miss: the mutants check catches 24 of 30 mutants drawn from all modules, where
-the specification asks for at least 85% (26 of 30); the survivors change no port in any cycle (see
+sign-off's bar is at least 85% (26 of 30); the survivors change no port in any cycle (see
 [signoff/pending](signoff/pending)). Its whole sign-off run ended SIGNOFF OPEN with only that row open, and the `--release` run, which allows nothing open, ended SIGNOFF FAIL on it alone. The release notes are in
 [Kirkbean-CORR release 1.0 notes](doc/release_notes.rst).
 
@@ -96,11 +96,11 @@ target, since the script sets none.
 ## Release 1.0
 
 Release 1.0 is the block of run route-8, built from commit a8a1575; the commits after it
-change only the records and documents. Its hand-off views are built by `make views` and
+change only the records, the documents and the pending row's text. Its hand-off views are built by `make views` and
 read back by `make check-views`; chip integration's notes are in
 [Kirkbean-CORR integration notes](doc/integration.rst), and the release notes in
 [Kirkbean-CORR release 1.0 notes](doc/release_notes.rst). It is not signed off: the mutants check
-is a listed miss after three attempts, and the `--release` run (SIGNOFF FAIL, on mutants alone,) is recorded in
+is a listed miss after three attempts, and the `--release` run (SIGNOFF FAIL, on mutants alone) is recorded in
 the run record "Eighth pass: the release block, built from a clean checkout" ([runs/](runs/README.rst)).
 
 ## RTL freeze
