@@ -1,5 +1,11 @@
 # Kirkbean-CORR
 
+**Release 1.0 is not signed off.** It is the block built from commit a8a1575 (run route-8) and goes out with
+one listed miss: the mutants check catches 24 of 30 mutants drawn from all modules, where
+sign-off's bar is at least 85% (26 of 30); the survivors change no port in any cycle (see
+[signoff/pending](signoff/pending)). Its whole sign-off run ended SIGNOFF OPEN with only that row open, and the `--release` run, which allows nothing open, ended SIGNOFF FAIL on it alone. The release notes are in
+[Kirkbean-CORR release 1.0 notes](doc/release_notes.rst).
+
 Kirkbean-CORR is the Galileo E5 AltBOC pilot correlator of a survey GNSS receiver: 16
 channels time-share one datapath at 1.023 GHz, each with 40 fine taps at 0.1-chip spacing
 and four code-only sideband correlators, summed into 32-bit epoch totals that leave on a
@@ -7,12 +13,6 @@ and four code-only sideband correlators, summed into 32-bit epoch totals that le
 Firmware configures it over a 100 MHz register ring. It is one flat hard macro in ASAP7
 with six SRAM macros. The specification is [Kirkbean-CORR specification](doc/spec.rst); the ports and
 registers are in [Kirkbean-CORR interface](doc/interface.rst).
-
-**Release 1.0** is the block built from commit a8a1575 (run route-8). It goes out with
-one listed miss: the mutants check catches 24 of 30 mutants drawn from all modules, where
-sign-off's bar is at least 85% (26 of 30); the survivors change no port in any cycle (see
-[signoff/pending](signoff/pending)). Its whole sign-off run ended SIGNOFF OPEN with only that row open, and the `--release` run, which allows nothing open, ended SIGNOFF FAIL on it alone. The release notes are in
-[Kirkbean-CORR release 1.0 notes](doc/release_notes.rst).
 
 ![Routed layout (run route-8)](runs/final.png)
 
