@@ -19,7 +19,8 @@ added, 912 nets changed; setup met and hold -7.15 ps in ``func`` and -11.24
 ps in ``shift`` on its extraction) and the same patch (one pin moved,
 ``u_totals_ram_2.chip_enable$_SDFF_PN0_/CLK``, with one delay cell; setup
 met, hold -7.10 ps in ``func`` and -3.84 ps in ``shift`` on its
-extraction). The machine was slower than route-7's, so the times differ.
+extraction). The routes took longer than route-7's (4,224 s against 3,304 s
+for the ECO's, for one).
 
 .. list-table:: Stage times, ``build/flow/logs/times.txt``
    :header-rows: 1
