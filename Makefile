@@ -123,9 +123,9 @@ $(BUILD)/final.odb: $(BUILD)/eco_swap.odb $(FINISH_STAMP)
 $(BUILD)/final.gds: $(BUILD)/final.odb $(GDS_STAMP)
 	$(TIMED) $(PYTHON_EXE) flow/stream_gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log
 
-# Hand-off views of the finished block: Liberty at SS, TT and FF (a session each), the LEF
-# abstract, the netlist, the constraints of both modes as timed, copies of the GDS and SPEF
-# and a manifest
+# Hand-off views of the finished block: Liberty at SS, TT and FF with the derates, late and
+# early (a session per corner), the LEF abstract, the netlist, the constraints of both modes
+# as timed, copies of the GDS and SPEF and a manifest
 VIEWS ?= build/views
 .PHONY: views check-views
 views: $(BUILD)/final.odb $(BUILD)/final.gds

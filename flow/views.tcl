@@ -87,8 +87,14 @@ if {$view_kind eq "liberty"} {
     rename ::$command {}
     rename ::held_$command ::$command
   }
-  write_timing_model -library_name kirkbean_corr_$corner -cell_name kirkbean_corr \
-    $view_dir/kirkbean_corr_$corner.lib
+  set plain_lib $view_dir/kirkbean_corr_${corner}_plain.lib
+  set model_lib $view_dir/kirkbean_corr_$corner.lib
+  set early_lib $view_dir/kirkbean_corr_${corner}_early.lib
+  write_timing_model -library_name kirkbean_corr_$corner -cell_name kirkbean_corr $plain_lib
+
+  # Derates
+  source flow/model_derates.tcl
+  file delete $plain_lib
 }
 
 # Constraints of the mode
@@ -223,16 +229,19 @@ if {$view_kind eq "constraints" && $view_mode eq "func"} {
   puts $manifest ""
   foreach {file what} {
     kirkbean_corr.lef "LEF abstract: pins, supply pins on the M9 straps, obstructions with the reserved M7 stripes left open"
-    kirkbean_corr_ss.lib "Liberty timing model, SS, func, clocks propagated, no driving cells or output loads"
-    kirkbean_corr_tt.lib "Liberty timing model, TT, func, clocks propagated, no driving cells or output loads"
-    kirkbean_corr_ff.lib "Liberty timing model, FF, func, clocks propagated, no driving cells or output loads"
+    kirkbean_corr_ss.lib "Liberty timing model, SS, func, clocks propagated, OCV derates included, late clock to output, no driving cells or output loads"
+    kirkbean_corr_ss_early.lib "the same with early clock to output, the min library for hold"
+    kirkbean_corr_tt.lib "Liberty timing model, TT, func, clocks propagated, OCV derates included, late clock to output, no driving cells or output loads"
+    kirkbean_corr_tt_early.lib "the same with early clock to output, the min library for hold"
+    kirkbean_corr_ff.lib "Liberty timing model, FF, func, clocks propagated, OCV derates included, late clock to output, no driving cells or output loads"
+    kirkbean_corr_ff_early.lib "the same with early clock to output, the min library for hold"
     kirkbean_corr_func.sdc "constraints of mode func, written by the timer at TT"
     kirkbean_corr_shift.sdc "constraints of mode shift, written by the timer at TT"
     kirkbean_corr.v "scan-inserted netlist"
     kirkbean_corr.gds "layout with fill"
     kirkbean_corr.spef "extracted parasitics"
   } {
-    puts $manifest [format "%-24s %s" $file $what]
+    puts $manifest [format "%-26s %s" $file $what]
   }
   close $manifest
 }
