@@ -6,17 +6,15 @@ source flow/platform.tcl
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
 set work_dir [file join $view_dir check]
 
-# Ports and tolerances of the arc comparison
-# write_timing_model leaves set_timing_derate out, so the model is held against the
-# block's timing without derates; the derated figure is printed beside it. Setup and hold
-# come from the same paths as the model's and agree to its rounding. Clock to output is read
-# from the model's load table at the SDC's 10 fF, which the model builds from the output
-# buffer's own table at zero input slew; that puts it up to 0.8 ps under the timer here.
+# Ports and limits of the arc comparison
+# The models carry the derates of the constraints, so each arc is held against the block's
+# derated timing at the SDC's 10 fF and may be optimistic by at most optimism_limit. A model
+# far on the safe side is wrong as well, and pessimism_limit bounds that.
 set input_ports {smp_valid axis_tready}
 set output_ports {axis_tdata[0] epoch_irq}
 set output_load 10.0
-set check_tolerance 0.1
-set output_tolerance 1.5
+set optimism_limit 1.0
+set pessimism_limit 5.0
 
 proc read_constraints {} {
   global sdc_file
@@ -75,10 +73,12 @@ if {[info exists ::env(CHECK_CORNER)]} {
     }
     foreach port $output_ports {
       foreach edge {rise fall} {
-        set ends [find_timing_paths -path_delay max -${edge}_to [get_ports $port]]
-        if {[llength $ends] == 1} {
-          puts $result [format "%s clock_to_output %s %s %.3f" $derates $port $edge \
-            [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
+        foreach side {max min} {
+          set ends [find_timing_paths -path_delay $side -${edge}_to [get_ports $port]]
+          if {[llength $ends] == 1} {
+            puts $result [format "%s clock_to_output_%s %s %s %.3f" $derates $side $port $edge \
+              [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
+          }
         }
       }
     }
@@ -206,7 +206,8 @@ proc via_boxes {via x y} {
 
 # Model arcs
 # The model is read as text: setup and hold are scalars, clock to output a table over
-# the output load, each found in the timing group of the pin related to clk.
+# the output load, each found in the timing groups of the pin related to clk. A pin may have
+# several groups of one type, and each type keeps the list of them.
 proc model_arcs {lib_file pins} {
   set arcs [dict create]
   set stream [open $lib_file]
@@ -239,7 +240,9 @@ proc model_arcs {lib_file pins} {
       incr depth -1
       if {$depth == 1 && $group eq "" && [dict size $timing]} {
         if {[dict exists $timing related] && [dict get $timing related] eq "clk" && [dict exists $timing type]} {
-          dict set arcs $pin [dict get $timing type] $timing
+          set type [dict get $timing type]
+          set groups [expr {[dict exists $arcs $pin $type] ? [dict get $arcs $pin $type] : {}}]
+          dict set arcs $pin $type [lappend groups $timing]
         }
         set timing ""
       } elseif {$depth >= 2} {
@@ -272,11 +275,11 @@ proc table_at {timing group load} {
 }
 
 # Timing sessions
-# Both corners are timed in sessions of their own, side by side, while the rest is checked.
+# The corners are timed in sessions of their own, side by side, while the rest is checked.
 # A session takes about a minute; one still running after 30 minutes is stopped and fails.
 file mkdir $work_dir
 set sessions {}
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   set ::env(CHECK_CORNER) $corner
   set ::env(CHECK_RESULT) [file join $work_dir timing_$corner.txt]
   file delete $::env(CHECK_RESULT)
@@ -293,6 +296,7 @@ set status [catch {
   # Files
   set expected {
     kirkbean_corr.lef kirkbean_corr_ss.lib kirkbean_corr_tt.lib kirkbean_corr_ff.lib
+    kirkbean_corr_ss_early.lib kirkbean_corr_tt_early.lib kirkbean_corr_ff_early.lib
     kirkbean_corr_func.sdc kirkbean_corr_shift.sdc kirkbean_corr.v kirkbean_corr.gds
     kirkbean_corr.spef
   }
@@ -632,7 +636,7 @@ set status [catch {
 
   # Liberty pins against the netlist ports
   set models [dict create]
-  foreach corner {ss tt ff} {
+  foreach corner {ss ss_early tt tt_early ff ff_early} {
     set lib_file [file join $view_dir kirkbean_corr_$corner.lib]
     if {[catch {read_liberty $lib_file} message]} {
       verdict 0 "Liberty $corner" $message
@@ -737,15 +741,45 @@ if {$status} {
   verdict 0 "checks stopped" $message
 }
 
-# Arcs against the block's own timing
+# Arcs against the block's derated timing
+# Safe side of each arc kind: a setup or hold requirement and a late (max) clock to output
+# must not lie below the block's figure, an early (min) clock to output not above it. Late
+# clock to output is read from the main model and early from the early one, setup and hold
+# from both. Where a pin has several arcs that a timer could take, the least safe counts.
+set safe_side {setup 1 hold 1 clock_to_output_max 1 clock_to_output_min -1}
+
 foreach {corner channel} $sessions {
   if {[catch {close $channel} message]} {
     verdict 0 "timing session $corner" "failed, see [file join $work_dir timing_$corner.log]: [lindex [split $message \n] 0]"
   }
 }
+
+proc arc_verdict {corner key model own derated} {
+  global safe_side optimism_limit pessimism_limit
+  set margin [expr {[dict get $safe_side [lindex $key 0]] * ($model - $derated)}]
+  verdict [expr {$margin >= -$optimism_limit && $margin <= $pessimism_limit}] "arc $corner $key" \
+    [format "model %.2f ps, block with derates %.2f ps, margin %+.2f ps; without derates %.2f ps" \
+      $model $derated $margin $own]
+}
+
+# Values of one arc kind over the groups of the given models
+proc arc_values {models port type table} {
+  global output_load
+  set values {}
+  foreach arcs $models {
+    if {![dict exists $arcs $port $type]} {
+      return {}
+    }
+    foreach timing [dict get $arcs $port $type] {
+      lappend values [table_at $timing $table $output_load]
+    }
+  }
+  return $values
+}
+
 set clock_to_output [dict create]
 if {[catch {
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     set block_arcs [dict create]
     set result_file [file join $work_dir timing_$corner.txt]
     if {![file exists $result_file]} {
@@ -753,7 +787,7 @@ if {[catch {
     }
     set result [open $result_file]
     while {[gets $result line] >= 0} {
-      if {![regexp {^(derated|no_derate) (setup|hold|clock_to_output) (\S+) (rise|fall) (-?[\d.]+)$} $line -> derates kind port edge value]} {
+      if {![regexp {^(derated|no_derate) (setup|hold|clock_to_output_max|clock_to_output_min) (\S+) (rise|fall) (-?[\d.]+)$} $line -> derates kind port edge value]} {
         close $result
         error "$result_file: unparsed line '$line'"
       }
@@ -761,44 +795,55 @@ if {[catch {
     }
     close $result
 
-    set arcs [model_arcs [file join $view_dir kirkbean_corr_$corner.lib] [concat $input_ports $output_ports]]
+    set models [dict create]
+    foreach {side name} [list max kirkbean_corr_$corner.lib min kirkbean_corr_${corner}_early.lib] {
+      set lib_file [file join $view_dir $name]
+      if {[file exists $lib_file]} {
+        dict set models $side [model_arcs $lib_file [concat $input_ports $output_ports]]
+      }
+    }
     foreach port $input_ports {
       foreach {kind type} {setup setup_rising hold hold_rising} {
         foreach edge {rise fall} {
           set key "$kind $port $edge"
-          if {![dict exists $arcs $port $type]} {
-            verdict 0 "arc $corner $key" "no $type arc to clk in the model"
+          set values [arc_values [dict values $models] $port $type ${edge}_constraint]
+          if {![llength $values]} {
+            verdict 0 "arc $corner $key" "no $type arc to clk in the models"
             continue
           }
           if {![dict exists $block_arcs no_derate $key] || ![dict exists $block_arcs derated $key]} {
             verdict 0 "arc $corner $key" "no path in the block's timing"
             continue
           }
-          set model [table_at [dict get $arcs $port $type] ${edge}_constraint $output_load]
-          set own [dict get $block_arcs no_derate $key]
-          set derated [dict get $block_arcs derated $key]
-          verdict [expr {abs($model - $own) <= $check_tolerance}] "arc $corner $key" \
-            [format "model %.2f ps, block %.2f ps, difference %.2f ps; with derates %.2f ps" $model $own [expr {$model - $own}] $derated]
+          arc_verdict $corner $key [tcl::mathfunc::min {*}$values] \
+            [dict get $block_arcs no_derate $key] [dict get $block_arcs derated $key]
         }
       }
     }
     foreach port $output_ports {
-      foreach edge {rise fall} {
-        set key "clock_to_output $port $edge"
-        if {![dict exists $arcs $port rising_edge]} {
-          verdict 0 "arc $corner $key" "no rising_edge arc from clk in the model"
-          continue
+      foreach {side least_safe} {max min min max} {
+        foreach edge {rise fall} {
+          set key "clock_to_output_$side $port $edge"
+          set model_name [expr {$side eq "max" ? "main" : "early"}]
+          if {![dict exists $models $side]} {
+            verdict 0 "arc $corner $key" "no $model_name model"
+            continue
+          }
+          set values [arc_values [list [dict get $models $side]] $port rising_edge cell_$edge]
+          if {![llength $values]} {
+            verdict 0 "arc $corner $key" "no rising_edge arc from clk in the $model_name model"
+            continue
+          }
+          if {![dict exists $block_arcs no_derate $key] || ![dict exists $block_arcs derated $key]} {
+            verdict 0 "arc $corner $key" "no path in the block's timing"
+            continue
+          }
+          set model [tcl::mathfunc::$least_safe {*}$values]
+          if {$side eq "max"} {
+            dict set clock_to_output $port $edge $corner $model
+          }
+          arc_verdict $corner $key $model [dict get $block_arcs no_derate $key] [dict get $block_arcs derated $key]
         }
-        if {![dict exists $block_arcs no_derate $key] || ![dict exists $block_arcs derated $key]} {
-          verdict 0 "arc $corner $key" "no path in the block's timing"
-          continue
-        }
-        set model [table_at [dict get $arcs $port rising_edge] cell_$edge $output_load]
-        set own [dict get $block_arcs no_derate $key]
-        set derated [dict get $block_arcs derated $key]
-        dict set clock_to_output $port $edge $corner $model
-        verdict [expr {abs($model - $own) <= $output_tolerance}] "arc $corner $key" \
-          [format "model %.2f ps at %.0f fF, block %.2f ps, difference %.2f ps; with derates %.2f ps" $model $output_load $own [expr {$model - $own}] $derated]
       }
     }
   }
