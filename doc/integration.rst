@@ -142,15 +142,16 @@ route-8 passed every item of that check (49 items).
        script.
    * - Liberty, SS, TT and FF
      - ``kirkbean_corr_ss.lib``, ``kirkbean_corr_tt.lib``,
-       ``kirkbean_corr_ff.lib``
+       ``kirkbean_corr_ff.lib`` and the same names ending in ``_early``
      - Timing models of mode ``func`` at 0.63 V and 100 C, 0.70 V and 25 C,
-       and 0.77 V and 0 C, written by ``write_timing_model`` one corner per
-       session, with propagated clocks on the final extraction. The inputs
-       have no driving cell and the outputs no load, so every arc starts at
-       the pin and clock to output is a table over the load (2.9 to 184 fF).
-       Setup and hold are single values. The clock pins carry the block's
-       minimum and maximum clock tree path. The scan pins have no arcs,
-       because ``func`` holds them.
+       and 0.77 V and 0 C, with the block's OCV derates (see `Timing
+       models`_). The inputs have no driving cell and the outputs no load, so
+       every arc starts at the pin and clock to output is a table over the
+       load (2.9 to 184 fF). Setup and hold are single values. The main model
+       of a corner has the late clock-to-output arcs and the ``_early`` model
+       the early ones, and they are the same otherwise. The clock pins carry
+       the block's minimum and maximum clock tree path. The scan pins have no
+       arcs, because ``func`` holds them.
    * - SDC, ``func`` and ``shift``
      - ``kirkbean_corr_func.sdc``, ``kirkbean_corr_shift.sdc``
      - The block's constraints of each mode, written by the timer at TT. They
@@ -175,31 +176,78 @@ route-8 passed every item of that check (49 items).
      - Standard-cell power at TT for idle, four and 16 channels from
        gate-level runs of the testbench (see `Power`_).
 
-Note that ``write_timing_model`` leaves out the 5% OCV derates of the
-constraints, so the chip must apply its own derates to the models. Without
-derates the models agree with the block's own timing to 0.1 ps on setup and
-hold and to 0.8 ps on clock to output. Against the block's derated timing they
-are optimistic by the amounts below.
+Timing models
+-------------
 
-.. list-table:: Model against the block's derated timing, ps (check of the views, run route-8)
+The models are written from the finished block by ``write_timing_model``, one
+corner per session, with propagated clocks on the final extraction. That
+command leaves out the derates of the constraints (0.95 early and 1.05 late on
+cells and nets, 0.90 and 1.10 on the SRAM macros), and it builds clock to
+output from the output buffer alone, without the wire from the buffer to the
+pin. Release 1.0's models were therefore optimistic against the block's own
+derated timing, by 25 to 36 ps on setup at SS for example (run route-8). Our
+views script corrects every arc in the session that wrote it:
+
+* Setup and hold get the difference between the block timed with and without
+  the derates, worst path per port, edge and clock.
+* Clock to output is the derated timer's arrival at each of the seven load
+  points, with the port's wires read again after each load change. The late
+  table comes from the longest paths and the early one from the shortest.
+* Between two load points the timer's delay bends away from the straight line
+  of the table by up to 2.1 ps (run views-derate), so the late table is raised
+  and the early one lowered by the largest bend seen within each step.
+
+For example, ``epoch_irq`` rising at SS into 184 fF was 983.2 ps in release
+1.0's model and is 1049.8 ps in the late model (run views-derate). About 17 ps
+of the difference is the port wire and the rest is the derates.
+
+OpenSTA keeps only the first of two arcs of one kind between the same pins, so
+the early clock-to-output arcs are in the ``_early`` model of each corner,
+which must be read as the min library beside the main one::
+
+    read_liberty -max kirkbean_corr_ss.lib
+    read_liberty -min kirkbean_corr_ss_early.lib
+
+The derates are in the models, so the chip must not derate the block's arcs
+again. The header of each model lists the derates and the amounts added per arc
+kind. The transition tables and the clock tree paths are
+``write_timing_model``'s, without derates. The script stops if the block timed
+without derates does not give the setup and hold of ``write_timing_model``, or
+gives a shorter clock to output, because its figures would then come from other
+paths than the model's.
+
+``make check-views`` holds the models against the block's derated timing at
+the SDC's 10 fF. The check fails an arc whose model is optimistic by more than
+1 ps, or pessimistic by more than 5 ps. The margins below are model minus block
+for setup, hold and late clock to output, and block minus model for early clock
+to output, so a positive margin is on the safe side.
+
+.. list-table:: Margin of the models against the block's derated timing, ps (run views-derate)
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
-     - Clock to output at 10 fF
+     - Clock to output, late
+     - Clock to output, early
    * - SS
-     - 25 to 36
-     - 23 to 27
-     - 29 to 39
+     - 0.00
+     - 0.00
+     - 0.02 to 0.07
+     - 0.00
+   * - TT
+     - 0.00
+     - 0.00
+     - 0.04 to 0.07
+     - 0.00
    * - FF
-     - 15 to 22
-     - 14 to 17
-     - 17 to 21
+     - 0.00
+     - 0.00
+     - 0.03 to 0.07
+     - 0.00 to 0.01
 
 The check compares ``smp_valid`` and ``axis_tready`` for setup and hold and
 ``axis_tdata[0]`` and ``epoch_irq`` for clock to output, on both edges.
-
 
 Clocks and resets
 =================
