@@ -1,9 +1,9 @@
 # Hand-off views of the finished block for one corner and mode
 # VIEW_CORNER is ss, tt or ff and VIEW_MODE func or shift. VIEW_KIND liberty (the default in
-# func) writes the timing model of the corner, and constraints (the default in shift) the SDC
-# of the mode, with the LEF abstract, netlist and copies in func. Each corner is written in a
-# session of its own: with several corners loaded, the fast view would take the slow
-# corner's clock-to-output delays and hide hold misses at the top.
+# func) writes the late and early timing models of the corner, and constraints (the default
+# in shift) the SDC of the mode, with the LEF abstract, netlist and copies in func. Each
+# corner is written in a session of its own: with several corners loaded, the fast view
+# would take the slow corner's clock-to-output delays and hide hold misses at the top.
 source flow/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 
