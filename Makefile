@@ -84,20 +84,18 @@ clean-flow:
 # Clock tree, routing and finish
 PYTHON_EXE ?= python3
 CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/clock_slew.tcl flow/scan_reorder.tcl flow/modes.tcl flow/platform.tcl $(SDC),,cts)
-ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/platform.tcl $(SDC),,route)
-ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_split.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
-ECO_CLOCK_STAMP := $(call input_stamp,flow/eco_clock.tcl flow/eco_clock_route.tcl flow/eco_split.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco_clock)
+ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/eco_split.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,route)
 SWAP_STAMP := $(call input_stamp,flow/eco_swap.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco_swap)
+ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_swap.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
 FINISH_STAMP := $(call input_stamp,flow/finish.tcl flow/platform.tcl $(SDC),,finish)
 GDS_STAMP := $(call input_stamp,flow/stream_gds.py,,gds)
 
-.PHONY: cts route eco eco-clock eco-swap finish
+.PHONY: cts route eco-swap eco finish
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
-eco-clock: $(BUILD)/eco_clock.odb
 eco-swap: $(BUILD)/eco_swap.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(CTS_STAMP)
@@ -106,18 +104,22 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(CTS_STAMP)
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(ROUTE_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(ECO_STAMP)
-	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
-	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null
+$(BUILD)/eco_swap.odb: $(BUILD)/route.odb $(SWAP_STAMP)
+	SWAP_INPUT=route SWAP_OUTPUT=eco_swap $(TIMED) $(OPENROAD) -log $(LOGS)/eco_swap.log flow/eco_swap.tcl > /dev/null
 
-$(BUILD)/eco_clock.odb: $(BUILD)/eco.odb $(ECO_CLOCK_STAMP)
-	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_clock.log flow/eco_clock.tcl > /dev/null
-	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_clock_route.log flow/eco_clock_route.tcl > /dev/null
+# The wire ECO runs only when the swaps leave a miss; otherwise the swapped block passes
+# through. After the ECO's whole-block route the swaps run once more.
+$(BUILD)/eco.odb: $(BUILD)/eco_swap.odb $(ECO_STAMP)
+	if grep -qx 'Misses left after swaps: 0' $(BUILD)/reports/eco_swap.txt; then \
+	  echo 'No wire ECO: the swap stage left no miss' > $(BUILD)/reports/eco.txt && \
+	  cp $(BUILD)/eco_swap.odb $@; \
+	else \
+	  $(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null && \
+	  $(TIMED) $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl > /dev/null && \
+	  SWAP_INPUT=eco_routed SWAP_OUTPUT=eco $(TIMED) $(OPENROAD) -log $(LOGS)/eco_swap_after_eco.log flow/eco_swap.tcl > /dev/null; \
+	fi
 
-$(BUILD)/eco_swap.odb: $(BUILD)/eco_clock.odb $(SWAP_STAMP)
-	$(TIMED) $(OPENROAD) -log $(LOGS)/eco_swap.log flow/eco_swap.tcl > /dev/null
-
-$(BUILD)/final.odb: $(BUILD)/eco_swap.odb $(FINISH_STAMP)
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(FINISH_STAMP)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(GDS_STAMP)

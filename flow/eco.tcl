@@ -1,11 +1,12 @@
-# ECO on the routed block: slew, setup and hold repaired on extracted parasitics, and an
-# incremental global route of the nets that changed; eco_route.tcl routes the block again
+# Wire ECO on the routed block, for the misses that the swap stage left: slew, setup and hold
+# repaired on extracted parasitics, and an incremental global route of the nets that changed;
+# eco_route.tcl routes the block again
 source flow/platform.tcl
 source flow/modes.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_timing_views
-read_db $build_dir/route.odb
+read_db $build_dir/eco_swap.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_flow_parasitics

@@ -18,8 +18,8 @@ if {$violations > 0} {
   error "detailed route after the ECO left $violations violations"
 }
 
-[odb::dbStringProperty_find $block flow_stage] setValue eco
-write_db $build_dir/eco.odb
+[odb::dbStringProperty_find $block flow_stage] setValue eco_routed
+write_db $build_dir/eco_routed.odb
 
 # Timing on the new extraction, in both modes
 set ::clock_tree_built 1
@@ -27,9 +27,9 @@ read_sdc $sdc_file
 set_flow_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef -corner ss $build_dir/eco.spef
-read_spef -corner ff $build_dir/eco.spef
+write_spef $build_dir/eco_routed.spef
+read_spef -corner ss $build_dir/eco_routed.spef
+read_spef -corner ff $build_dir/eco_routed.spef
 
 proc eco_report {title} {
   global report_file

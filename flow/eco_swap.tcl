@@ -1,9 +1,7 @@
-# ECO, fourth part: threshold-voltage swaps on the routed block, which change no wire
-# The ECO's whole-block route makes new parasitics, and in run route-3 it left a 0.12 ps hold
-# miss and three slew misses that its repair had met on the old wires. A cell of the kit's
-# three flavours has one layout but for its implant layers, so a swap between flavours needs
-# no further route. On the extraction after the ECO and its clock pin patch (eco_clock.tcl),
-# this stage
+# Threshold-voltage swaps on the routed block, which change no wire
+# A cell of the kit's three flavours has one layout but for its implant layers, so a swap
+# between flavours needs no further route. On the extraction of the routed block (the route
+# stage's, or the wire ECO's when it ran), this stage
 #  - speeds up the driver of a clock net whose slowest sink is over the tree's target,
 #  - speeds up the driver of a net with a pin over the slew target (RVT, LVT, SLVT),
 #  - speeds up cells of a setup miss's data path, one flavour at a time, until the endpoint
@@ -14,9 +12,6 @@
 # guard or no worse than before, a faster one only if the hold slack at each of its outputs
 # does so at the hold target; a clock driver only if no more endpoints miss in either check.
 # Hold cells keep their flavour. The stage writes no new route; finish fills.
-# In run route-4 the ECO's route left func setup at -25.1 ps on paths from the sequencer
-# through a hold cell that its hold repair had put at a register's output, ahead of
-# functional logic (setup is not in this stage's first version, commit a507c22).
 source flow/platform.tcl
 source flow/modes.tcl
 source flow/clock_slew.tcl
@@ -32,16 +27,18 @@ set clock_slew_target 70.0
 set max_rounds 6
 
 read_timing_views
-read_db $build_dir/eco_clock.odb
+set input [expr {[info exists ::env(SWAP_INPUT)] ? $::env(SWAP_INPUT) : "route"}]
+set output [expr {[info exists ::env(SWAP_OUTPUT)] ? $::env(SWAP_OUTPUT) : "eco_swap"}]
+read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_flow_parasitics
 set block [ord::get_db_block]
 set db [ord::get_db]
-read_spef -corner ss $build_dir/eco_clock.spef
-read_spef -corner ff $build_dir/eco_clock.spef
+read_spef -corner ss $build_dir/$input.spef
+read_spef -corner ff $build_dir/$input.spef
 
-set report_file $build_dir/reports/eco_swap.txt
+set report_file $build_dir/reports/[expr {$input eq "route" ? "eco_swap" : "eco_swap_after_eco"}].txt
 close [open $report_file w]
 proc note {line} {
   global report_file
@@ -400,9 +397,44 @@ proc summary {title} {
       note [format "    %s %.2f ps" [lindex $miss 0] [lindex $miss 1]]
     }
   }
+  set over_limit 0
+  foreach item $slew_list {
+    if {[lindex $item 1] > $::slew_limit} {
+      incr over_limit
+    }
+  }
+  return [expr {[llength $setup_list] + [llength $func_misses] + [llength $shift_misses] + $over_limit}]
 }
 
-note "Threshold-voltage swaps on the ECO's extraction (hold target $hold_target ps, setup guard $setup_guard ps, slew target $slew_target ps, clock slew target $clock_slew_target ps at SS)"
+# Register and macro clock pins over the limit at SS
+# Sign-off's limit is 60 ps at TT, which a clock pin reads at 0.88 to 0.96 of its SS slew
+# (run route-4), so 60 ps at SS is within it.
+proc clock_pins_over {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]
+          || [string match ICG* $master]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $limit} {
+        lappend over [list $name $slew]
+      }
+    }
+  }
+  return $over
+}
+
+note "Threshold-voltage swaps on the extraction of $input.odb (hold target $hold_target ps, setup guard $setup_guard ps, slew target $slew_target ps, clock slew target $clock_slew_target ps at SS)"
 summary "Before"
 for {set round 1} {$round <= $max_rounds} {incr round} {
   lassign [clock_slew_round] clock_over clock_swapped
@@ -415,11 +447,19 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     break
   }
 }
-summary "After"
+set misses [summary "After"]
 note "Swaps [llength $swaps]:"
 foreach swap $swaps {
   note "  $swap"
 }
+set clock_over [clock_pins_over 60.0]
+note "Register and macro clock pins over 60 ps at SS: [llength $clock_over]"
+foreach item $clock_over {
+  note [format "  %s %.1f ps" {*}$item]
+}
 
-[odb::dbStringProperty_find $block flow_stage] setValue eco_swap
-write_db $build_dir/eco_swap.odb
+# The wire ECO stage runs only where this line counts a miss.
+note "Misses left after swaps: [expr {$misses + [llength $clock_over]}]"
+
+[odb::dbStringProperty_find $block flow_stage] setValue $output
+write_db $build_dir/$output.odb

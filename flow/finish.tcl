@@ -1,9 +1,9 @@
-# Finish, after the ECO and its threshold-voltage swaps: fill, final checks, database, DEF, netlist and picture of the routed block
+# Finish: fill, final checks, database, DEF, netlist and picture of the routed block
 source flow/platform.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_timing_views
-read_db $build_dir/eco_swap.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_flow_parasitics

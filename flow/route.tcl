@@ -1,5 +1,6 @@
-# Routing: global route, timing at global route, antenna check, detailed route
+# Routing: global route, repair on its parasitics, detailed route, extraction
 source flow/platform.tcl
+source flow/modes.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 read_timing_views
@@ -28,19 +29,68 @@ tee -quiet -append -file $report_file {report_worst_slack -min}
 tee -quiet -append -file $report_file {report_tns -min}
 
 # Repair on global-route parasitics
-# The routes change wire loads by tens of picoseconds against placement estimates, so setup
-# is repaired again and the changed nets rerouted. Hold is not repaired here, because its
-# repair under incremental routing ran for over ten minutes on 1,700 endpoints, so what
-# remains is left to an ECO on the extracted parasitics.
+# Everything that the routed block needs is repaired here, so that the one detailed route
+# leaves only threshold-voltage swaps. The margins cover the difference to sign-off's
+# extraction, measured on route-8's netlist: a fresh global route of its finished block read
+# setup at most 14.9 ps and hold at most 32.9 ps more optimistic than sign-off on endpoints
+# within 60 and 30 ps of a miss (99% within 8.7 and 12.1 ps), and sign-off's slew was up to
+# 1.4 times the estimate on 95% of pins over 200 ps. The same global route of its routed
+# block before the ECO read 82 ps of setup optimism on about 40 endpoints in the replica
+# generator, whose logic sits on both sides of the state RAM; the swap stage and, past it,
+# the wire ECO take what the margin leaves. Splits of clock and scan enable nets, which the
+# ECO made on the database, are made at the tree stage instead: the resizer stops with
+# EST-0104 when it runs after such edits in a session whose parasitics come from the global
+# route.
+set setup_margin 20
+set hold_margin 15
+set slew_margin 25
+
+# Slew, setup and hold
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set instance_count [llength [$block getInsts]]
 global_route -start_incremental
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 unset_case_analysis $test_inputs
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 $test_inputs
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
+set setup_count [expr {[llength [$block getInsts]] - $instance_count}]
+
+# Hold in both modes, keeping the setup margin on every path that it delays
+rename repair_timing repair_timing_unguarded
+proc repair_timing {args} {
+  global setup_margin
+  if {"-hold" in $args} {
+    lappend args -setup_margin $setup_margin
+  }
+  repair_timing_unguarded {*}$args
+}
+set instance_count [llength [$block getInsts]]
+repair_hold_both_modes $hold_margin 10
+rename repair_timing {}
+rename repair_timing_unguarded repair_timing
+set hold_count [expr {[llength [$block getInsts]] - $instance_count}]
+
+# Cells that were there keep their places; only new and resized cells are legalised.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
+tee -quiet -append -file $report_file [list puts "\nRepair at global route: cells added by slew and setup repair $setup_count, by hold repair $hold_count"]
 estimate_parasitics -global_routing
 tee -quiet -append -file $report_file {puts "\nAfter repair at global route"}
 tee -quiet -append -file $report_file {report_wns -max}
