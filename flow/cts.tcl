@@ -94,6 +94,184 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register pins on trunk nets
+# The tree builder made one leaf buffer fewer than it had sink clusters for clk_regs, and hung
+# the cluster of one, a totals bank chip enable register, on a level-2 net among ten leaf
+# buffer inputs (route-8), where its edge was slow and early. Every register or macro clock
+# pin on a net that also drives tree buffers is moved, before the slew repair, to whichever
+# of two places puts its arrival at SS nearer the mean of that trunk's registers: the nearest
+# leaf below the trunk, or a tree buffer of its own on the trunk.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  set name [$master getName]
+  return [expr {[string match *DFF* $name] || [string match SDF* $name] || [string match DHL* $name] ||
+                [string match DLL* $name]}]
+}
+
+# A branch drives more than one sink. The tree's dummy loads drive nothing, and a port
+# register's own clock buffer drives only that register.
+proc is_branch {inst} {
+  if {[is_register $inst]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [[$output getNet] getITerms]] > 2}]
+}
+
+proc trunk_clock_pins {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set branches 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_branch [$iterm getInst]]} {
+        incr branches
+      } elseif {[is_register [$iterm getInst]]} {
+        lappend pins $iterm
+      }
+    }
+    if {$branches > 0} {
+      lappend found {*}$pins
+    }
+  }
+  return $found
+}
+
+proc leaves_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set branches 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_branch $inst]} {
+        incr branches
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst getFirstOutput] getNet]
+        }
+      } elseif {[is_register $inst]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $branches == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc register_pins_on {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Latest arrival at SS over the clocks that reach the pin, in ps
+proc sink_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times {}
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    lappend times [dict get $corners ss]
+  }
+  if {[llength $times] == 0} {
+    error "no clock arrival at [$pin name]"
+  }
+  return [expr {1e12 * [tcl::mathfunc::max {*}$times]}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [sink_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set trunk_moves 0
+set trunk_lines {}
+foreach iterm [trunk_clock_pins $block] {
+  set trunk [$iterm getNet]
+  set leaves [leaves_below $trunk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set nearest ""
+  set nearest_distance 0
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  # Below a trunk of clock gates alone there is no leaf, and only the own buffer is left.
+  set leaf_arrival 1e9
+  set target 0.0
+  if {$nearest ne ""} {
+    set target [mean_arrival [register_pins_on $leaves]]
+    $iterm disconnect
+    $iterm connect $nearest
+    estimate_parasitics -placement
+    set leaf_arrival [sink_arrival $iterm]
+  }
+
+  set name "clktrunk_$trunk_moves"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
+  set own_net [odb::dbNet_create $block ${name}_net]
+  $own_net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $own_net
+  $iterm disconnect
+  $iterm connect $own_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
+  set own_arrival [sink_arrival $iterm]
+
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {abs($leaf_arrival - $target) <= abs($own_arrival - $target)} {
+    $iterm disconnect
+    $iterm connect $nearest
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own_net
+    lappend trunk_lines [format "%s from %s to leaf %s, %.1f ps at SS against a mean of %.1f (own buffer %.1f)" \
+      $pin_name [$trunk getName] [$nearest getName] $leaf_arrival $target $own_arrival]
+  } else {
+    lappend trunk_lines [format "%s from %s to its own buffer %s, %.1f ps at SS against a mean of %.1f (nearest leaf %.1f)" \
+      $pin_name [$trunk getName] $name $own_arrival $target $leaf_arrival]
+  }
+  incr trunk_moves
+}
+estimate_parasitics -placement
+
 # Macros onto the register tree
 # A leaf net is one that a tree buffer drives and that reaches a register before any other
 # buffer. Nets that reach only clock gates are left out, because they arrive early.
@@ -300,6 +478,10 @@ foreach inst [$block getInsts] {
 }
 lappend report_lines "padding buffers removed [llength $removed], added behind gates $added"
 lappend report_lines "tree buffers moved to the centre of their sinks $buffers_moved"
+lappend report_lines "register and macro clock pins moved off trunk nets $trunk_moves"
+foreach line $trunk_lines {
+  lappend report_lines "  $line"
+}
 
 # Port registers
 # Sign-off holds the registers on the core clock's port paths to 5% of the period (48.9 ps)
@@ -402,9 +584,14 @@ foreach {iterm root} $macro_clock_pins {
   lappend macro_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 set report [open $report_file a]
-puts $report "\nMacro clock pins"
+puts $report "\nClock pins"
 foreach line $report_lines {
   puts $report "  $line"
+}
+set trunk_left [trunk_clock_pins $block]
+puts $report "  register and macro clock pins left on trunk nets [llength $trunk_left]"
+foreach iterm $trunk_left {
+  puts $report "    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
 }
 puts $report "\nInstances added by setup repair $setup_buffers, by hold repair $hold_buffers; loads moved ahead of hold cells they did not need $hold_loads_moved"
 puts $report "\nClock arrival in ps (registers: min, mean, max; macro clock pins: min, max)"
@@ -444,3 +631,8 @@ tee -quiet -append -file $report_file {report_tns -min}
 tee -quiet -append -file $report_file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -append -file $report_file {report_checks -path_delay max -corner ss -group_path_count 3}
 tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
+
+# A clock pin left on a trunk net fails the stage, after the reports are written
+if {[llength $trunk_left] > 0} {
+  error "[llength $trunk_left] register or macro clock pins are on trunk nets"
+}
