@@ -443,6 +443,82 @@ if {[llength $removed] > 0} {
 }
 estimate_parasitics -placement
 
+# Early branches up to the latest
+# Every gate whose registers all arrive early gets buffers behind its output, and so does the
+# register tree under no gate, at its root. That tree took none in route-8 and its registers
+# came 37 ps ahead of the gated ones at SS, on average, which made them the earliest of the
+# block and cost hold cells on their paths into gated registers. Its buffers run at the full
+# clock rate, but there are only one or two of them and each drives a single input.
+proc ungated_root {latencies} {
+  set ungated {}
+  dict for {name latency} $latencies {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    set gated 0
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {!$gated} {
+      lappend ungated $name
+    }
+  }
+  if {[llength $ungated] == 0} {
+    return ""
+  }
+
+  # The highest buffer above the first of them whose registers are all ungated
+  set root ""
+  set net [[[[ord::get_db_block] findInst [lindex $ungated 0]] findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set inside 1
+    foreach name [registers_below $net] {
+      if {[dict exists $latencies $name] && $name ni $ungated} {
+        set inside 0
+        break
+      }
+    }
+    if {!$inside} {
+      break
+    }
+    set root $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $root
+}
+
+proc insert_clock_buffer {block master iterm name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set old [$iterm getNet]
+  $iterm disconnect
+  if {[$iterm isOutputSignal]} {
+    $iterm connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $old
+  } else {
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set latencies [register_latencies]
 set ceiling [tcl::mathfunc::max {*}[dict values $latencies]]
 set pad_delay 0.0
@@ -450,33 +526,104 @@ foreach entry $padding {
   set pad_delay [expr {$pad_delay + [lindex $entry 1] / [llength $padding]}]
 }
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
-set added 0
+
+set pad_points {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set below [registers_below [[$inst findITerm GCLK] getNet]]
-  set latest [latest_below $latencies $below]
-  if {$latest < 0} {
-    continue
-  }
-  set count [expr {int(($ceiling - $latest) / $pad_delay)}]
-  set gate_output [$inst findITerm GCLK]
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $buffer_master clkpad_$added]
-    set pad_net [odb::dbNet_create $block clkpad_net_$added]
-    $pad_net setSigType CLOCK
-    [$buffer findITerm Y] connect [$gate_output getNet]
-    $gate_output disconnect
-    $gate_output connect $pad_net
-    [$buffer findITerm A] connect $pad_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr added
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend pad_points [$inst findITerm GCLK] gate
   }
 }
-lappend report_lines "padding buffers removed [llength $removed], added behind gates $added"
+set root [ungated_root $latencies]
+if {$root ne ""} {
+  lappend pad_points [$root findITerm A] root
+  lappend report_lines "register tree root under no gate [$root getName]"
+}
+
+# One buffer per branch and pass, each timed before the next. A buffer that takes its branch
+# past the ceiling comes out again, since behind a lightly loaded gate it can add more than
+# the trunk's padding delay (route-8's latest gate ended 22 ps over the ceiling it was padded to).
+proc remove_clock_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  if {[llength [$input_net getITerms]] == 2} {
+    set driver [$input_net getFirstOutput]
+    $driver disconnect
+    odb::dbInst_destroy $buffer
+    $driver connect $output_net
+    odb::dbNet_destroy $input_net
+  } else {
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set sink $iterm
+      }
+    }
+    $sink disconnect
+    odb::dbInst_destroy $buffer
+    $sink connect $input_net
+    odb::dbNet_destroy $output_net
+  }
+}
+
+set added 0
+set root_added 0
+set pads_removed 0
+set steps {}
+set pending {}
+set done {}
+set passes 8
+for {set pass 0} {$pass <= $passes} {incr pass} {
+  set changed 0
+  set index 0
+  foreach {iterm kind} $pad_points {
+    incr index
+    if {$index in $done} {
+      continue
+    }
+    set net [expr {$kind eq "gate" ? [$iterm getNet] : [[[$iterm getInst] findITerm Y] getNet]}]
+    set latest [latest_below $latencies [registers_below $net]]
+    if {$latest < 0} {
+      lappend done $index
+      continue
+    }
+    if {[dict exists $pending $index]} {
+      lassign [dict get $pending $index] before buffer
+      dict unset pending $index
+      if {$latest > $ceiling} {
+        remove_clock_buffer $buffer
+        incr pads_removed
+        if {$kind eq "root"} {
+          incr root_added -1
+        }
+        incr changed
+        lappend done $index
+        continue
+      }
+      dict set steps $index [expr {$latest - $before}]
+    }
+    set step [expr {[dict exists $steps $index] ? [dict get $steps $index] : $pad_delay}]
+    if {$pass == $passes || $latest + $step > $ceiling} {
+      lappend done $index
+      continue
+    }
+    set buffer [insert_clock_buffer $block $buffer_master $iterm clkpad_$added]
+    dict set pending $index [list $latest $buffer]
+    incr added
+    incr changed
+    if {$kind eq "root"} {
+      incr root_added
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+  if {[dict size $steps] > 0} {
+    set pad_delay [expr {[tcl::mathop::+ {*}[dict values $steps]] / [dict size $steps]}]
+  }
+}
+set added [expr {$added - $pads_removed}]
+lappend report_lines "padding buffers removed [llength $removed], added behind gates [expr {$added - $root_added}], ahead of the register tree root $root_added; taken out again over the ceiling $pads_removed"
 lappend report_lines "tree buffers moved to the centre of their sinks $buffers_moved"
 lappend report_lines "register and macro clock pins moved off trunk nets $trunk_moves"
 foreach line $trunk_lines {
