@@ -97,10 +97,10 @@ foreach inst [$block getInsts] {
 # Register pins on trunk nets
 # The tree builder made one leaf buffer fewer than it had sink clusters for clk_regs, and hung
 # the cluster of one, a totals bank chip enable register, on a level-2 net among ten leaf
-# buffer inputs (route-8), where its edge was slow and early. Every register or macro clock
-# pin on a net that also drives tree buffers is moved, before the slew repair, to whichever
-# of two places puts its arrival at SS nearer the mean of that trunk's registers: the nearest
-# leaf below the trunk, or a tree buffer of its own on the trunk.
+# buffer inputs (route-8), where its edge was slow. Every register or macro clock pin on a
+# net that also drives tree buffers is moved, before the slew repair, to whichever of two
+# places puts its arrival at SS nearer the mean of that trunk's registers: the nearest leaf
+# below the trunk, or a tree buffer of its own on the trunk.
 proc is_register {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -448,7 +448,9 @@ estimate_parasitics -placement
 # register tree under no gate, at its root. That tree took none in route-8 and its registers
 # came 37 ps ahead of the gated ones at SS, on average, which made them the earliest of the
 # block and cost hold cells on their paths into gated registers. Its buffers run at the full
-# clock rate, but there are only one or two of them and each drives a single input.
+# clock rate, and they take the SRAM clocks on its leaves later too, which costs hold cells on
+# every SRAM input (507 more in cts-t3, with the root up by 45 ps). So the root takes a buffer
+# only while its earliest register is more than half a buffer ahead of the earliest gated one.
 proc ungated_root {latencies} {
   set ungated {}
   dict for {name latency} $latencies {
@@ -539,9 +541,9 @@ if {$root ne ""} {
   lappend report_lines "register tree root under no gate [$root getName]"
 }
 
-# One buffer per branch and pass, each timed before the next. A buffer that takes its branch
-# past the ceiling comes out again, since behind a lightly loaded gate it can add more than
-# the trunk's padding delay (route-8's latest gate ended 22 ps over the ceiling it was padded to).
+# One buffer per branch and pass, each timed before the next. Behind a lightly loaded gate a
+# buffer can add more delay than the trunk's padding buffers that the first pass counts with,
+# so one that takes its branch past the ceiling comes out again.
 proc remove_clock_buffer {buffer} {
   set input_net [[$buffer findITerm A] getNet]
   set output_net [[$buffer findITerm Y] getNet]
@@ -561,6 +563,13 @@ proc remove_clock_buffer {buffer} {
     odb::dbInst_destroy $buffer
     $sink connect $input_net
     odb::dbNet_destroy $output_net
+  }
+}
+
+set gated_registers {}
+foreach {iterm kind} $pad_points {
+  if {$kind eq "gate"} {
+    lappend gated_registers {*}[registers_below [$iterm getNet]]
   }
 }
 
@@ -601,7 +610,12 @@ for {set pass 0} {$pass <= $passes} {incr pass} {
       dict set steps $index [expr {$latest - $before}]
     }
     set step [expr {[dict exists $steps $index] ? [dict get $steps $index] : $pad_delay}]
-    if {$pass == $passes || $latest + $step > $ceiling} {
+    set early 1
+    if {$kind eq "root"} {
+      set below [registers_below $net]
+      set early [expr {[earliest_below $latencies $below] + $step / 2 < [earliest_below $latencies $gated_registers]}]
+    }
+    if {$pass == $passes || !$early || $latest + $step > $ceiling} {
       lappend done $index
       continue
     }
