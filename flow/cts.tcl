@@ -94,6 +94,184 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register pins on trunk nets
+# The tree builder made one leaf buffer fewer than it had sink clusters for clk_regs, and hung
+# the cluster of one, a totals bank chip enable register, on a level-2 net among ten leaf
+# buffer inputs (route-8), where its edge was slow. Every register or macro clock pin on a
+# net that also drives tree buffers is moved, before the slew repair, to whichever of two
+# places puts its arrival at SS nearer the mean of that trunk's registers: the nearest leaf
+# below the trunk, or a tree buffer of its own on the trunk.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  set name [$master getName]
+  return [expr {[string match *DFF* $name] || [string match SDF* $name] || [string match DHL* $name] ||
+                [string match DLL* $name]}]
+}
+
+# A branch drives more than one sink. The tree's dummy loads drive nothing, and a port
+# register's own clock buffer drives only that register.
+proc is_branch {inst} {
+  if {[is_register $inst]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [[$output getNet] getITerms]] > 2}]
+}
+
+proc trunk_clock_pins {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set branches 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_branch [$iterm getInst]]} {
+        incr branches
+      } elseif {[is_register [$iterm getInst]]} {
+        lappend pins $iterm
+      }
+    }
+    if {$branches > 0} {
+      lappend found {*}$pins
+    }
+  }
+  return $found
+}
+
+proc leaves_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set branches 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_branch $inst]} {
+        incr branches
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst getFirstOutput] getNet]
+        }
+      } elseif {[is_register $inst]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && $branches == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc register_pins_on {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# Latest arrival at SS over the clocks that reach the pin, in ps
+proc sink_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times {}
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    lappend times [dict get $corners ss]
+  }
+  if {[llength $times] == 0} {
+    error "no clock arrival at [$pin name]"
+  }
+  return [expr {1e12 * [tcl::mathfunc::max {*}$times]}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [sink_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set trunk_moves 0
+set trunk_lines {}
+foreach iterm [trunk_clock_pins $block] {
+  set trunk [$iterm getNet]
+  set leaves [leaves_below $trunk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set nearest ""
+  set nearest_distance 0
+  foreach net $leaves {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  # Below a trunk of clock gates alone there is no leaf, and only the own buffer is left.
+  set leaf_arrival 1e9
+  set target 0.0
+  if {$nearest ne ""} {
+    set target [mean_arrival [register_pins_on $leaves]]
+    $iterm disconnect
+    $iterm connect $nearest
+    estimate_parasitics -placement
+    set leaf_arrival [sink_arrival $iterm]
+  }
+
+  set name "clktrunk_$trunk_moves"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] $name]
+  set own_net [odb::dbNet_create $block ${name}_net]
+  $own_net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $own_net
+  $iterm disconnect
+  $iterm connect $own_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
+  set own_arrival [sink_arrival $iterm]
+
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {abs($leaf_arrival - $target) <= abs($own_arrival - $target)} {
+    $iterm disconnect
+    $iterm connect $nearest
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $own_net
+    lappend trunk_lines [format "%s from %s to leaf %s, %.1f ps at SS against a mean of %.1f (own buffer %.1f)" \
+      $pin_name [$trunk getName] [$nearest getName] $leaf_arrival $target $own_arrival]
+  } else {
+    lappend trunk_lines [format "%s from %s to its own buffer %s, %.1f ps at SS against a mean of %.1f (nearest leaf %.1f)" \
+      $pin_name [$trunk getName] $name $own_arrival $target $leaf_arrival]
+  }
+  incr trunk_moves
+}
+estimate_parasitics -placement
+
 # Macros onto the register tree
 # A leaf net is one that a tree buffer drives and that reaches a register before any other
 # buffer. Nets that reach only clock gates are left out, because they arrive early.
@@ -265,6 +443,84 @@ if {[llength $removed] > 0} {
 }
 estimate_parasitics -placement
 
+# Early branches up to the latest
+# Every gate whose registers all arrive early gets buffers behind its output, and so does the
+# register tree under no gate, at its root. That tree took none in route-8 and its registers
+# came 37 ps ahead of the gated ones at SS, on average, which made them the earliest of the
+# block and cost hold cells on their paths into gated registers. Its buffers run at the full
+# clock rate, and they take the SRAM clocks on its leaves later too, which costs hold cells on
+# every SRAM input (507 more in cts-t3, with the root up by 45 ps). So the root takes a buffer
+# only while its earliest register is more than half a buffer ahead of the earliest gated one.
+proc ungated_root {latencies} {
+  set ungated {}
+  dict for {name latency} $latencies {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    set gated 0
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {!$gated} {
+      lappend ungated $name
+    }
+  }
+  if {[llength $ungated] == 0} {
+    return ""
+  }
+
+  # The highest buffer above the first of them whose registers are all ungated
+  set root ""
+  set net [[[[ord::get_db_block] findInst [lindex $ungated 0]] findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set inside 1
+    foreach name [registers_below $net] {
+      if {[dict exists $latencies $name] && $name ni $ungated} {
+        set inside 0
+        break
+      }
+    }
+    if {!$inside} {
+      break
+    }
+    set root $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $root
+}
+
+proc insert_clock_buffer {block master iterm name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set old [$iterm getNet]
+  $iterm disconnect
+  if {[$iterm isOutputSignal]} {
+    $iterm connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $old
+  } else {
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set latencies [register_latencies]
 set ceiling [tcl::mathfunc::max {*}[dict values $latencies]]
 set pad_delay 0.0
@@ -272,34 +528,121 @@ foreach entry $padding {
   set pad_delay [expr {$pad_delay + [lindex $entry 1] / [llength $padding]}]
 }
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
-set added 0
+
+set pad_points {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set below [registers_below [[$inst findITerm GCLK] getNet]]
-  set latest [latest_below $latencies $below]
-  if {$latest < 0} {
-    continue
-  }
-  set count [expr {int(($ceiling - $latest) / $pad_delay)}]
-  set gate_output [$inst findITerm GCLK]
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $buffer_master clkpad_$added]
-    set pad_net [odb::dbNet_create $block clkpad_net_$added]
-    $pad_net setSigType CLOCK
-    [$buffer findITerm Y] connect [$gate_output getNet]
-    $gate_output disconnect
-    $gate_output connect $pad_net
-    [$buffer findITerm A] connect $pad_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr added
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend pad_points [$inst findITerm GCLK] gate
   }
 }
-lappend report_lines "padding buffers removed [llength $removed], added behind gates $added"
+set root [ungated_root $latencies]
+if {$root ne ""} {
+  lappend pad_points [$root findITerm A] root
+  lappend report_lines "register tree root under no gate [$root getName]"
+}
+
+# One buffer per branch and pass, each timed before the next. Behind a lightly loaded gate a
+# buffer can add more delay than the trunk's padding buffers that the first pass counts with,
+# so one that takes its branch past the ceiling comes out again.
+proc remove_clock_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  if {[llength [$input_net getITerms]] == 2} {
+    set driver [$input_net getFirstOutput]
+    $driver disconnect
+    odb::dbInst_destroy $buffer
+    $driver connect $output_net
+    odb::dbNet_destroy $input_net
+  } else {
+    foreach iterm [$output_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set sink $iterm
+      }
+    }
+    $sink disconnect
+    odb::dbInst_destroy $buffer
+    $sink connect $input_net
+    odb::dbNet_destroy $output_net
+  }
+}
+
+set gated_registers {}
+foreach {iterm kind} $pad_points {
+  if {$kind eq "gate"} {
+    lappend gated_registers {*}[registers_below [$iterm getNet]]
+  }
+}
+
+set added 0
+set root_added 0
+set pads_removed 0
+set steps {}
+set pending {}
+set done {}
+set passes 8
+for {set pass 0} {$pass <= $passes} {incr pass} {
+  set changed 0
+  set index 0
+  foreach {iterm kind} $pad_points {
+    incr index
+    if {$index in $done} {
+      continue
+    }
+    set net [expr {$kind eq "gate" ? [$iterm getNet] : [[[$iterm getInst] findITerm Y] getNet]}]
+    set latest [latest_below $latencies [registers_below $net]]
+    if {$latest < 0} {
+      lappend done $index
+      continue
+    }
+    if {[dict exists $pending $index]} {
+      lassign [dict get $pending $index] before buffer
+      dict unset pending $index
+      if {$latest > $ceiling} {
+        remove_clock_buffer $buffer
+        incr pads_removed
+        if {$kind eq "root"} {
+          incr root_added -1
+        }
+        incr changed
+        lappend done $index
+        continue
+      }
+      dict set steps $index [expr {$latest - $before}]
+    }
+    set step [expr {[dict exists $steps $index] ? [dict get $steps $index] : $pad_delay}]
+    set early 1
+    if {$kind eq "root"} {
+      set below [registers_below $net]
+      set early [expr {[earliest_below $latencies $below] + $step / 2 < [earliest_below $latencies $gated_registers]}]
+    }
+    if {$pass == $passes || !$early || $latest + $step > $ceiling} {
+      lappend done $index
+      continue
+    }
+    set buffer [insert_clock_buffer $block $buffer_master $iterm clkpad_$added]
+    dict set pending $index [list $latest $buffer]
+    incr added
+    incr changed
+    if {$kind eq "root"} {
+      incr root_added
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+  if {[dict size $steps] > 0} {
+    set pad_delay [expr {[tcl::mathop::+ {*}[dict values $steps]] / [dict size $steps]}]
+  }
+}
+set added [expr {$added - $pads_removed}]
+lappend report_lines "padding buffers removed [llength $removed], added behind gates [expr {$added - $root_added}], ahead of the register tree root $root_added; taken out again over the ceiling $pads_removed"
 lappend report_lines "tree buffers moved to the centre of their sinks $buffers_moved"
+lappend report_lines "register and macro clock pins moved off trunk nets $trunk_moves"
+foreach line $trunk_lines {
+  lappend report_lines "  $line"
+}
 
 # Port registers
 # Sign-off holds the registers on the core clock's port paths to 5% of the period (48.9 ps)
@@ -402,9 +745,14 @@ foreach {iterm root} $macro_clock_pins {
   lappend macro_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 set report [open $report_file a]
-puts $report "\nMacro clock pins"
+puts $report "\nClock pins"
 foreach line $report_lines {
   puts $report "  $line"
+}
+set trunk_left [trunk_clock_pins $block]
+puts $report "  register and macro clock pins left on trunk nets [llength $trunk_left]"
+foreach iterm $trunk_left {
+  puts $report "    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
 }
 puts $report "\nInstances added by setup repair $setup_buffers, by hold repair $hold_buffers; loads moved ahead of hold cells they did not need $hold_loads_moved"
 puts $report "\nClock arrival in ps (registers: min, mean, max; macro clock pins: min, max)"
@@ -444,3 +792,8 @@ tee -quiet -append -file $report_file {report_tns -min}
 tee -quiet -append -file $report_file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -append -file $report_file {report_checks -path_delay max -corner ss -group_path_count 3}
 tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff -group_path_count 3}
+
+# A clock pin left on a trunk net fails the stage, after the reports are written
+if {[llength $trunk_left] > 0} {
+  error "[llength $trunk_left] register or macro clock pins are on trunk nets"
+}
