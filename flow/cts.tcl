@@ -644,6 +644,26 @@ foreach line $trunk_lines {
   lappend report_lines "  $line"
 }
 
+# Splits for the routed block
+# On the routed block, sign-off's clock pin limit (60 ps at TT, about 52 ps at SS) and slew
+# limit were broken by wires rather than drivers: register or macro clock pins past a gap in
+# a leaf, and scan enable nets, which are constant in both modes, so repair_design leaves
+# them alone. The ECO used to split them on the routed wires; they are split here, on
+# placement estimates, with targets below the routed limits, because the resizer stops with
+# EST-0104 when it runs after such database edits in the route stage.
+source flow/eco_split.tcl
+estimate_parasitics -placement
+set clock_splits [eco_split_clock_pins $block 40.0 10 leafsplit 0]
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set held_nets [eco_split_held_nets $block]
+unset_case_analysis $test_inputs
+set net_splits [eco_split_slow_nets $block 200.0 16 $held_nets heldsplit 0]
+set_case_analysis 0 $test_inputs
+lappend report_lines "clock pins moved to a new leaf [llength $clock_splits], scan enable nets split [llength $net_splits]"
+foreach line [concat $clock_splits $net_splits] {
+  lappend report_lines "  $line"
+}
+
 # Port registers
 # Sign-off holds the registers on the core clock's port paths to 5% of the period (48.9 ps)
 # from the mean arrival at every corner, and the output interrupt's register sat 52 ps ahead
@@ -720,15 +740,17 @@ tee -quiet -append -file $report_file {report_worst_slack -min}
 tee -quiet -append -file $report_file {report_tns -min}
 
 # Timing repair, setup at SS and hold at FF in both modes
-# The hold margin covers the difference to the extracted sign-off timing.
+# Hold is repaired here without a margin. The route stage repairs it again on global-route
+# parasitics with the margin that sign-off's extraction needs; with 15 ps here as well, the
+# tree stage of route-8's netlist took 3,916 hold cells, and 1,913 without.
 set instance_count [llength [$block getInsts]]
 repair_timing -setup -setup_margin 10
 set setup_buffers [expr {[llength [$block getInsts]] - $instance_count}]
 
 set instance_count [llength [$block getInsts]]
-repair_hold_both_modes 15 40
+repair_hold_both_modes 0 40
 set hold_buffers [expr {[llength [$block getInsts]] - $instance_count}]
-set hold_loads_moved [unshare_hold_delays 10.0 15.0]
+set hold_loads_moved [unshare_hold_delays 10.0 0.0]
 
 detailed_placement
 check_placement -verbose
