@@ -30,7 +30,7 @@ hierarchy -check -top $design_top
 
 # Generic synthesis
 # The stock full-adder map is left out and synth's own ABC pass is skipped, so the one
-# mapping pass below sees the whole logic with delay as its goal.
+# mapping pass below sees the whole logic.
 synth -top $design_top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
@@ -38,6 +38,17 @@ delete t:\$print
 # Register names
 splitnets
 yosys rename -wire t:*DFF*
+
+# The read registers of the replica generator's two code ROMs drive no named wire, so the
+# netlist writer would number them afresh on every run. They keep their release 1.0 names.
+yosys cd $design_top
+foreach {rom number} {1 127552 9 127558} {
+  for {set bit 0} {$bit < 6} {incr bit} {
+    yosys rename "\$auto\$proc_rom.cc:154:do_switch\$$rom\[$bit\]" _[expr {$number + $bit}]_
+  }
+}
+yosys rename -wire -move-to-cell w:_1275??_ %ci1 t:*DFF* %i
+yosys cd ..
 opt -purge
 
 # Flops
@@ -59,9 +70,9 @@ set fp [open $build_dir/abc.constr w]
 puts $fp "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $fp "set_load 3.9"
 close $fp
-# The script's sizing steps take the longest path as their delay target.
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $build_dir/abc.constr
+# Yosys's own script with a 350 ps target recovers area on every path that beats it. The
+# stock delay script has no target, so it sized every cone for the longest path.
+abc -D 350 {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr
 
 splitnets
 opt_clean -purge
