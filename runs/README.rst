@@ -160,6 +160,16 @@ table.
      - 0
      - 19,187 (cell and macro area, sign-off)
      - Eighth pass: the release block, built from a clean checkout
+   * - syn-t6
+     - 6e679db
+     - placement
+     - +10.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,290
+     - Synthesis area recovery
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
