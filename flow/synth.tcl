@@ -72,7 +72,21 @@ puts $fp "set_load 3.9"
 close $fp
 # Yosys's own script with a 350 ps target recovers area on every path that beats it. The
 # stock delay script has no target, so it sized every cone for the longest path.
-abc -D 350 {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr
+# The tap array and the rotator are mapped first with the platform's dont_use list, because
+# weak cells on the fan-out of the accumulate flag and the select lines miss setup by up to
+# 174 ps after placement.
+abc -D 350 {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr \
+  a:src=*rtl/corr_tap.sv* a:src=*rtl/tap_array.sv* a:src=*rtl/rotator.sv*
+
+# The rest may use the kit's weak *xp* and *x1p* cells, which every other stage keeps out.
+# They are smaller than the x1 and x2 cells of the same functions.
+set synth_dont_use_args {}
+foreach cell $dont_use_cells {
+  if {$cell ni {*x1p*_ASAP7* *xp*_ASAP7*}} {
+    lappend synth_dont_use_args -dont_use $cell
+  }
+}
+abc -D 350 {*}$liberty_args {*}$synth_dont_use_args -constr $build_dir/abc.constr
 
 splitnets
 opt_clean -purge

@@ -170,6 +170,16 @@ table.
      - not run
      - 17,290
      - Synthesis area recovery
+   * - syn-t12
+     - 6e679db
+     - placement
+     - -48.9
+     - -49.1
+     - not run
+     - not run
+     - not run
+     - 16,712
+     - Synthesis area recovery
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
