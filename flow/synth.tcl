@@ -29,8 +29,8 @@ setattr -unset init
 hierarchy -check -top $design_top
 
 # Generic synthesis
-# The stock full-adder map is left out and synth's own ABC pass is skipped, so the one
-# mapping pass below sees the whole logic.
+# The stock full-adder map is left out and synth's own ABC pass is skipped, so the mapping
+# below sees the whole logic.
 synth -top $design_top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print

@@ -205,9 +205,24 @@ From ``reports/place.txt`` of syn-t12::
     place6771/A                           320.00  462.52 -142.52 (VIOLATED)
 
 The testbench's workload, four and idle runs pass at gate level on the placed
-netlist of syn-t6 (``make power``). The power script gives 19.69 mW for 16
-channels, 5.90 mW for four (29.9%) and 1.145 mW idle (5.8%) at TT, with
-placement parasitics and ideal clocks.
+netlists of syn-t6 and syn-t12 (``make power``). The power script, at TT with
+placement parasitics and ideal clocks, gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 16 channels (mW)
+     - four channels (mW)
+     - idle (mW)
+   * - syn-t6
+     - 19.69
+     - 5.90 (29.9%)
+     - 1.145 (5.8%)
+   * - syn-t12
+     - 18.06
+     - 5.49 (30.4%)
+     - 1.168 (6.5%)
 
 What failed
 ===========
@@ -233,8 +248,8 @@ Open
 syn-t12 is on the 5% bar with no margin, and its repair leaves max slew
 violations on 12 pins, up to 143 ps, which release 1.0 and syn-t6 do not
 have. Detailed routing, and with it the pin access of the weak
-cells, was not run, and its SLVT share doubles to 25.1% of cells against the
-32% limit. If any of these holds up the block, the script of syn-t6 (the
+cells, was not run. Its SLVT share doubles to 25.1% of cells against the 32%
+limit, and idle power rises by 2%. If any of these holds up the block, the script of syn-t6 (the
 previous commit of ``flow/synth.tcl``) places at 9,835.4 um2 with setup met,
 185 um2 above the 9,650 um2 that the 10,560 um2 finished target needs.
 
