@@ -13,8 +13,9 @@ named after the trial. Synthesis area is Yosys ``stat`` without the macros
 (7,454.92 um2). Placed area is ``report_design_area`` minus the macros, so it
 includes tap cells and repair buffers. The slack is ``report_worst_slack -max``
 on ``place.odb`` with the views and parasitics of ``flow/place.tcl``, ideal
-clocks, mode ``func``. Every netlist has the same 12,442 flop instance names
-as release 1.0.
+clocks, mode ``func``. From syn-t3 on, every netlist has the same 12,442 flop
+instance names as release 1.0. In syn-t1 and syn-t2 the twelve code ROM read
+registers still had numbered names of their own.
 
 Trials
 ======
