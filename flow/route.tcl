@@ -41,8 +41,12 @@ tee -quiet -append -file $report_file {report_tns -min}
 # ECO made on the database, are made at the tree stage instead: the resizer stops with
 # EST-0104 when it runs after such edits in a session whose parasitics come from the global
 # route.
+# The hold margin is lower than the measured tail, because each ps of it costs hold cells on
+# the thousands of register-to-register paths that sit near zero: on route-8's placement
+# with this tree, a margin of 10 ps took 1,217 cells here and 5 ps took 755 (trials g10 and
+# g5). The swap stage slows a cell of each hold miss that the tail leaves.
 set setup_margin 20
-set hold_margin 15
+set hold_margin 5
 set slew_margin 25
 
 # Slew, setup and hold
