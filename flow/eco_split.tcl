@@ -107,8 +107,9 @@ proc eco_split_far_group {net axis sorted cut} {
 
 # Register and macro clock pins over the target at SS: the sinks past the widest gap along
 # the net move to a copy of the driver when the slowest pin is among them, the gap is over
-# gap_min and none of them is a pin of the tree. Otherwise the far half moves, but only on a
-# net without tree pins whose driver is already the largest buffer, because a half split
+# gap_min and none of them is a pin of the tree. Otherwise the far half moves on a net
+# without tree pins whose driver is already the largest buffer, and on other nets only the
+# register and macro pins over the target move. A half split
 # shifts the arrival of half the pins (the sample writer's port registers among them on one
 # such leaf). A first version also moved the far half of a
 # net's sinks, tree pins included: on route-4's block it split 12 nets, and the subtrees it
@@ -160,10 +161,29 @@ proc eco_split_clock_pins {block target gap_min prefix dry_run} {
     set tree_pins [llength [lsearch -all -inline [lmap iterm $far_iterms {eco_split_is_tree_pin $iterm}] 1]]
     if {$gap <= $gap_min * 1000 || $worst_iterm ni $far_iterms || $tree_pins > 0} {
       set all_iterms [lmap sink $sorted {lindex $sink 0}]
-      if {$master ne "BUFx24_ASAP7_75t_L" || [lsearch [lmap iterm $all_iterms {eco_split_is_tree_pin $iterm}] 1] >= 0} {
-        continue
+      if {$master eq "BUFx24_ASAP7_75t_L" && [lsearch [lmap iterm $all_iterms {eco_split_is_tree_pin $iterm}] 1] < 0} {
+        set far [eco_split_far_group $net $axis $sorted [expr {[llength $sorted] / 2}]]
+      } else {
+        # Without a gap, the slowest pins move by themselves: those over the target, or over
+        # the midpoint between the target and the worst pin when every sink is over it. In
+        # run route-9 four sample registers shared a leaf with the sample RAM's two clock
+        # pins and read 77.7 ps at SS on the route's extraction, against 59 ps at the RAM's
+        # pins, and stayed at 72 ps through the swaps and the ECO.
+        foreach threshold [list $target [expr {($target + $worst) / 2.0}]] {
+          set far {}
+          foreach sink $sorted {
+            if {[lindex $sink 3] > $threshold && ![eco_split_is_tree_pin [lindex $sink 0]]} {
+              lappend far $sink
+            }
+          }
+          if {[llength $far] < [llength $sorted]} {
+            break
+          }
+        }
+        if {[llength $far] == 0 || [llength $far] == [llength $sorted]} {
+          continue
+        }
       }
-      set far [eco_split_far_group $net $axis $sorted [expr {[llength $sorted] / 2}]]
     }
     lappend done [format "%s %.1f %d of %d %.1f" [$net getName] [expr {$gap / 1000.0}] \
                     [llength $far] [llength $sorted] $worst]
