@@ -2,7 +2,7 @@
 Kirkbean-CORR integration notes
 ===============================
 
-Kirkbean-CORR is a flat hard macro in ASAP7, 232.47 x 166.05 um, and the
+Kirkbean-CORR is a flat hard macro in ASAP7, 221.51 x 158.22 um, and the
 survey receiver chip places two instances of it, one per antenna. Each
 instance takes samples from its antenna's decimator on its west edge, sends its
 packets and ``epoch_irq`` to the DMA on its east edge, sits on the register
@@ -11,11 +11,14 @@ registers are described in the interface description, the design in the
 specification.
 
 The block is not signed off. The figures below come from the finished block
-of run route-8 (release 1.0, commit a8a1575, RTL 6e679db), whose whole
-sign-off run ended SIGNOFF OPEN with 26 checks passed and only the mutants
-check open. The misses and limits that matter to the chip are listed under
-`Open items`_. The pins, supply pins and reserved stripes below were read
-from route-8's abstract and are the same as route-4's.
+of run route-9, the candidate for release 1.1 (commit 51f8986, RTL 6e679db),
+whose whole sign-off run ended SIGNOFF FAIL on the clock pin slew of four
+registers (61.3 ps at TT, against 60) with the mutants check open. The misses
+and limits that matter to the chip are listed under `Open items`_. Release
+1.1's outline, pins, supply pins and reserved stripes come from the netlist
+through the floorplan scripts and do not change with the flow fix that
+follows. Release 1.0 (run route-8, commit a8a1575) is 232.47 x 166.05 um, and
+its figures are in its run record.
 
 Placement
 =========
@@ -27,7 +30,7 @@ the samples east and the stream west, FS would put the ring south, and S would
 do both. The quarter turns would lay the M4 and M5 pins and the reserved M7
 stripes across their layers' preferred directions.
 
-.. list-table:: Signal pins in block coordinates (run route-8)
+.. list-table:: Signal pins in block coordinates (run route-9)
    :header-rows: 1
    :widths: 10 8 50 8 24
 
@@ -40,7 +43,7 @@ stripes across their layers' preferred directions.
      - M4
      - ``clk``, ``rst_n``, ``smp_valid``, ``smp_i``, ``smp_q``
      - 11
-     - y = 88.46 to 90.41
+     - y = 85.97 to 87.91
    * - east
      - M4
      - ``axis_tdata``, ``axis_tvalid``, ``axis_tlast``, ``axis_tready``,
@@ -52,17 +55,16 @@ stripes across their layers' preferred directions.
      - ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in_*``,
        ``ring_out_*``
      - 74
-     - x = 106.90 to 120.94
+     - x = 98.64 to 112.68
    * - south
      - M5
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 36
-     - x = 111.31 to 118.06
+     - x = 109.20 to 115.94
 
 The block needs no spacing of its own. Its cells, grid and obstructions stay
 inside the outline, with the standard-cell rows 1.08 um inside the top and
-bottom edges and 1.51 um inside the sides (run route-4; the floorplan has
-not changed since). M1 to M6 are
+bottom edges and 1.51 um inside the sides (run route-9). M1 to M6 are
 obstructed over the whole outline, so every pin is reached from outside it,
 and the gap between the two instances is set by the pin access that the chip
 needs on the facing edges. Side by side, the stream pins of one instance face
@@ -76,42 +78,43 @@ Routing over the block
 
 The chip may route M7 over the block in seven reserved stripes, which carry
 the front-end control and the second antenna's sample routes. Each stripe runs
-the full height of the block (y = 0 to 166.05 um), is 11.07 um wide (about 170
+the full height of the block (y = 0 to 158.22 um), is 10.55 um wide (about 165
 tracks at the 64 nm M7 pitch) and holds no wire or via of the block. Together
-they take 33.3% of the width at a pitch of 33.21 um (run route-8).
+they take 33.3% of the width at a pitch of 31.64 um (run route-9).
 
-.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-8)
+.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-9)
    :header-rows: 1
 
    * - Stripe
      - x from (um)
      - x to (um)
    * - 0
-     - 11.07
-     - 22.14
+     - 10.55
+     - 21.10
    * - 1
-     - 44.28
-     - 55.35
+     - 42.19
+     - 52.74
    * - 2
-     - 77.49
-     - 88.56
+     - 73.84
+     - 84.38
    * - 3
-     - 110.70
-     - 121.77
+     - 105.48
+     - 116.03
    * - 4
-     - 143.91
-     - 154.98
+     - 137.12
+     - 147.67
    * - 5
-     - 177.12
-     - 188.19
+     - 168.77
+     - 179.32
    * - 6
-     - 210.33
-     - 221.40
+     - 200.41
+     - 210.96
 
 Everything else on M1 to M7 belongs to the block. On M8 the LEF obstructs only
-the block's own straps, which run east to west in pairs every 30 um (y = 5.28
-to 6.88 and 8.48 to 10.08 um, repeated 30, 60, 90, 120 and 150 um higher). On
-M9 the block's straps are its supply pins. The rest of M8 and M9 is open to the
+the block's own straps, which run east to west in pairs every 30 um (``VSS`` at
+y = 5.28 to 6.88 and ``VDD`` at 8.48 to 10.08 um, repeated 30, 60, 90 and 120 um
+higher, and one more ``VSS`` strap at 155.28 to 156.88 um). On M9 the block's
+straps are its supply pins, eight of each rail at a pitch of 31.64 um. The rest of M8 and M9 is open to the
 chip. The block was timed with nothing above M7 and nothing in the stripes, so
 the coupling of the chip's wires over it is seen only in the chip's own
 extraction.
@@ -123,7 +126,7 @@ Views
 ``make views`` writes the views of the finished block into ``build/views``,
 and ``make check-views`` reads them back against the finished layout and its
 own timing. None of them is kept in the repository. The set written from run
-route-8 passed every item of that check (49 items).
+route-9 passed every item of that check (76 items).
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +269,7 @@ are the minimum and maximum clock tree path (rising edge) of the models, and
 they are what a chip tree tool reads. The port budgets count from a register
 near the mean (see `Port budgets`_).
 
-.. list-table:: Insertion delay, ps (run route-8)
+.. list-table:: Insertion delay, ps (run route-9)
    :header-rows: 1
 
    * - Clock
@@ -280,38 +283,38 @@ near the mean (see `Port budgets`_).
    * - ``clk``
      - SS
      - 11,596
-     - 373.3
-     - 423.2
-     - 475.2
-     - 341.2
-     - 455.7
+     - 354.9
+     - 390.3
+     - 429.8
+     - 320.9
+     - 409.5
    * - ``clk``
      - FF
      - 11,596
-     - 226.0
-     - 255.1
-     - 290.1
-     - 213.1
-     - 284.8
+     - 213.8
+     - 234.7
+     - 264.3
+     - 200.8
+     - 258.1
    * - ``ring_clk``
      - SS
      - 846
-     - 159.0
-     - 195.7
-     - 209.9
-     - 135.7
-     - 193.8
+     - 170.0
+     - 181.9
+     - 192.4
+     - 146.5
+     - 176.0
    * - ``ring_clk``
      - FF
      - 846
-     - 97.0
-     - 119.5
-     - 128.2
-     - 87.7
-     - 122.8
+     - 99.9
+     - 110.1
+     - 119.2
+     - 90.6
+     - 114.0
 
-The SRAM clock pins hang on the register tree and arrive at 401 to 414 ps at SS
-and 245 to 251 ps at FF.
+The SRAM clock pins hang on the register tree and arrive at 369 to 390 ps at SS
+and 223 to 237 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-flop synchroniser of its own domain, and each can be
@@ -431,29 +434,29 @@ Power
 =====
 
 Power enters on the M9 straps, which are the supply pins. Each is 1.6 um wide
-and runs from y = 1.07 to 164.98 um, and the chip's grid joins them from above.
+and runs from y = 1.07 to 157.15 um, and the chip's grid joins them from above.
 
-.. list-table:: M9 supply pins, left edge x in um (run route-8)
+.. list-table:: M9 supply pins, left edge x in um (run route-9)
    :header-rows: 1
    :widths: 10 90
 
    * - Pin
      - Straps
    * - ``VSS``
-     - 3.09, 30.01, 63.22, 96.43, 129.64, 162.85, 196.06, 229.27
+     - 2.83, 28.44, 60.09, 91.73, 123.38, 155.02, 186.66, 218.31
    * - ``VDD``
-     - 6.29, 33.21, 66.42, 99.63, 132.84, 166.05, 199.26, 222.18
+     - 6.03, 31.64, 63.29, 94.93, 126.58, 158.22, 189.86, 211.48
 
 The specification limits the static IR drop to 2% per rail (14 mV of 0.7 V),
 measured from the M9 pins, with these macro powers: 2.0 mW for each of the four
 ``fakeram_256x128`` totals banks, 1.5 mW for the ``fakeram7_64x256`` state RAM
 and 1.0 mW for the ``fakeregfile_128x64`` sample RAM. The block's own worst
-drop is 1.43% (9.99 mV on VDD; 1.41%, 9.85 mV, on VSS; sign-off, run route-8),
+drop is 1.45% (10.2 mV on VDD; 1.44%, 10.0 mV, on VSS; sign-off, run route-9),
 at the sample RAM. The drop of the chip's grid up to the M9 pins adds to it, so
-of a 2% chip limit 0.57% (4.0 mV) is left for the top. The sign-off run puts
-the whole block with its macros at 42.71 mW at TT (run route-8).
+of a 2% chip limit 0.55% (3.8 mV) is left for the top. The sign-off run puts
+the whole block with its macros at 41.33 mW at TT (run route-9).
 
-.. list-table:: Standard-cell power at TT, power script (run route-8)
+.. list-table:: Standard-cell power at TT, power script (run route-9)
    :header-rows: 1
 
    * - Load
@@ -464,26 +467,26 @@ the whole block with its macros at 42.71 mW at TT (run route-8).
      - Result
    * - full load
      - 16
-     - 28.26
+     - 24.52
      - 100%
      -
      -
    * - four channels
      - 4
-     - 8.83
-     - 31.2%
+     - 7.82
+     - 31.9%
      - 35%
      - met
    * - idle, samples flowing
      - 0
-     - 2.34
-     - 8.3%
+     - 2.25
+     - 9.2%
      - 15%
      - met
 
 The power script runs the testbench on the finished netlist and reads the
 activity at TT with parasitics estimated from placement. Of the idle power,
-1.50 mW (64%) is in the clock tree (run route-8); on route-3's block, where it
+1.41 mW (63%) is in the clock tree (run route-9); on route-3's block, where it
 was split by position, most of it was in the trunk above the clock gates.
 
 
@@ -492,10 +495,10 @@ Scan
 
 Scan uses mux-D flops (``SDFH``), which have only a QN output, so the data
 inverts at every flop and a chain of odd length returns its pattern inverted.
-The 12,438 scan flops of run route-8 form 17 chains, stitched again by clock
+The 12,438 scan flops of run route-9 form 17 chains, stitched again by clock
 leaf after the clock tree. The four reset synchroniser flops are not scanned.
 
-.. list-table:: Chains (run route-8, traced on the finished netlist and shifted in simulation)
+.. list-table:: Chains (run route-9, traced on the finished netlist and shifted in simulation)
    :header-rows: 1
 
    * - Chains
@@ -537,14 +540,19 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-The views above come from the block of run route-8 (release 1.0). Its whole
-sign-off run ended in SIGNOFF OPEN with 26 checks passed and only the
-mutants check open; setup, hold, recovery, removal, clock pin slew and
-signal slew pass in both modes at SS, TT and FF. Those that concern the chip:
+The views above come from the block of run route-9, the candidate for
+release 1.1. Its whole sign-off run ended in SIGNOFF FAIL with 25 checks
+passed; setup, hold, recovery, removal and signal slew pass in both modes at
+SS, TT and FF. Those that concern the chip:
 
-* The mutants check stands at 24 of 30 caught, where 26 are needed. It does
+* Four sample writer registers read 61.3 ps of clock slew at TT, against 60.
+  The flow fix (commit ee44350) moves them to a clock buffer of their own and
+  has not been built, so their clock arrival and the input budgets of
+  ``smp_valid``, ``smp_i`` and ``smp_q`` can change by a few ps in the
+  release.
+* The mutants check stands at 25 of 30 caught, where 26 are needed. It does
   not change the views.
-* The block's worst hold is +2.67 ps at FF and its worst setup +8.8 ps at SS,
+* The block's worst hold is +4.2 ps at TT and its worst setup +13.7 ps at SS,
   both on internal paths, which leaves little margin if the chip times the
   block flat from its netlist and SPEF.
 

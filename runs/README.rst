@@ -180,6 +180,46 @@ table.
      - not run
      - 16,712
      - Synthesis area recovery
+   * - cts-t1 to cts-t5
+     - 6e679db
+     - clock tree, on route-8's placement
+     - -72.7 (cts-t5, after the stage's repair)
+     - -7,128 (cts-t5)
+     - +14.6 (cts-t5)
+     - not run
+     - not run
+     - n/a (3,431 hold cells at the stage in cts-t5)
+     - Clock tree trials: trunk clock pins and skew
+   * - g5, g10
+     - 6e679db
+     - repair at global route, on route-8's placement with cts-t5's tree, its hold repaired without margin
+     - 0 (g5), -22.3 (g10), global-route parasitics
+     - n/a
+     - +5.01 (g5), +9.79 (g10)
+     - 0
+     - not run
+     - n/a (755 and 1,217 hold cells at the stage)
+     - Ninth pass: the release 1.1 candidate, area recovery
+   * - views-derate
+     - 6e679db
+     - views of route-8's block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run views-derate: timing models with the block's OCV
+   * - route-9
+     - 6e679db
+     - finished; whole sign-off run FAIL (clock pin slew, 4 pins), release run FAIL
+     - +13.7 (extracted by sign-off)
+     - 0
+     - +4.19 (func and shift, TT), +5.02 (FF)
+     - 0
+     - 0
+     - 17,543.7 (cell and macro area, sign-off)
+     - Ninth pass: the release 1.1 candidate, area recovery
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
