@@ -69,8 +69,8 @@ standard cells, 14% under release 1.0), the outline follows the new netlist by t
 floorplan scripts' rule, the tree stage moves clock pins off trunk nets, the route stage
 repairs on global-route parasitics with measured margins, and the Liberty models carry the
 block's derates and pass the stricter check of the views. Setup, hold, recovery and
-removal pass in both modes at SS, TT and FF on sign-off's extraction (run route-9), as do
-every other check but the two below.
+removal pass in both modes at SS, TT and FF on sign-off's extraction (run route-9), as does
+every other sign-off check but clock pin slew and mutants.
 
 Open, each a row in [signoff/pending](signoff/pending) where the sign-off command reports it:
 
