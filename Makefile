@@ -83,10 +83,10 @@ clean-flow:
 
 # Clock tree, routing and finish
 PYTHON_EXE ?= python3
-CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/clock_slew.tcl flow/eco_split.tcl flow/vt_swaps.tcl flow/scan_reorder.tcl flow/modes.tcl flow/platform.tcl $(SDC),,cts)
+CTS_STAMP := $(call input_stamp,flow/cts.tcl flow/clock_slew.tcl flow/eco_split.tcl flow/scan_reorder.tcl flow/modes.tcl flow/platform.tcl $(SDC),,cts)
 ROUTE_STAMP := $(call input_stamp,flow/route.tcl flow/eco_split.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,route)
-SWAP_STAMP := $(call input_stamp,flow/eco_swap.tcl flow/vt_swaps.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco_swap)
-ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_swap.tcl flow/vt_swaps.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
+SWAP_STAMP := $(call input_stamp,flow/eco_swap.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco_swap)
+ECO_STAMP := $(call input_stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_split.tcl flow/eco_swap.tcl flow/clock_slew.tcl flow/modes.tcl flow/platform.tcl $(SDC),,eco)
 FINISH_STAMP := $(call input_stamp,flow/finish.tcl flow/platform.tcl $(SDC),,finish)
 GDS_STAMP := $(call input_stamp,flow/stream_gds.py,,gds)
 

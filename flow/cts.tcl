@@ -747,30 +747,6 @@ set instance_count [llength [$block getInsts]]
 repair_timing -setup -setup_margin 10
 set setup_buffers [expr {[llength [$block getInsts]] - $instance_count}]
 
-# Hold misses slowed by threshold voltage
-# Most hold misses on paths from a flop are shorter than the 34 ps that a hold cell adds at
-# FF. Each miss first gets one cell of its data path, the launching register included, a
-# flavour slower where its setup keeps 10 ps, in three passes in func with the test controls
-# free, as in the hold repair's first pass. Slew is repaired again at the route stage. On
-# route-9's netlist this took the stage's hold cells from 2,307 to 1,340 (trial hold-t1).
-source flow/vt_swaps.tcl
-set test_controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_controls
-set_false_path -from $test_controls
-set hold_misses_before [llength [hold_misses 0.0]]
-set hold_swaps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach miss [hold_misses 0.0] {
-    if {[llength [slow_hold_path [lindex $miss 2] 10.0 0]] > 0} {
-      incr hold_swaps
-    }
-  }
-}
-set hold_misses_after [llength [hold_misses 0.0]]
-unset_path_exceptions -setup -from $test_controls
-unset_path_exceptions -hold -from $test_controls
-set_case_analysis 0 $test_controls
-
 set instance_count [llength [$block getInsts]]
 repair_hold_both_modes 0 40
 set hold_buffers [expr {[llength [$block getInsts]] - $instance_count}]
@@ -801,7 +777,6 @@ foreach iterm $trunk_left {
   puts $report "    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
 }
 puts $report "\nInstances added by setup repair $setup_buffers, by hold repair $hold_buffers; loads moved ahead of hold cells they did not need $hold_loads_moved"
-puts $report "Hold misses at FF in func with the test controls free $hold_misses_before, cells slowed by a flavour ahead of hold repair $hold_swaps, misses left $hold_misses_after"
 puts $report "\nClock arrival in ps (registers: min, mean, max; macro clock pins: min, max)"
 foreach clock [dict keys $latencies] {
   foreach corner {ss ff} {

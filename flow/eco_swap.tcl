@@ -15,7 +15,6 @@
 source flow/platform.tcl
 source flow/modes.tcl
 source flow/clock_slew.tcl
-source flow/vt_swaps.tcl
 source $platform_dir/liberty_suppressions.tcl
 
 # Margins, in ps, against OpenROAD's extraction. In run route-3 the ECO's extraction and
@@ -78,12 +77,88 @@ proc set_mode {mode} {
   set current_mode $mode
 }
 
+# One flavour step; an empty result where there is none
+proc vt_step {master direction} {
+  global db
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base tag]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $tag] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $base[lindex $order $index]
+  if {[$db findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+proc swap_master {inst name} {
+  global db
+  $inst swapMaster [$db findMaster $name]
+}
+
 proc worst {min_max} {
   return [expr {1e12 * [sta::worst_slack_cmd $min_max]}]
 }
 
+# Hold misses of the present mode: each endpoint under the target with the instances of its
+# data path, endpoint first, up to and with the launching register
+proc hold_misses {target} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max $target] {
+    set path [$path_end path]
+    set pins [$path pins]
+    set instances {}
+    foreach pin [lrange $pins 1 end] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[get_property $pin direction] eq "output"} {
+        if {[lsearch -exact $instances $inst] < 0} {
+          lappend instances $inst
+        }
+      } elseif {[get_property $pin is_register_clock]} {
+        break
+      }
+    }
+    lappend misses [list [get_full_name [$path pin]] [expr {1e12 * [$path_end slack]}] $instances]
+  }
+  return $misses
+}
+
 proc endpoint_hold {pin_name} {
   return [get_property [get_pins $pin_name] slack_min]
+}
+
+# Output pins of an instance and their slacks
+proc output_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc pin_slacks {pins property} {
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [get_property $pin $property]
+  }
+  return $slacks
+}
+
+# A guard holds when each slack is at the limit or no worse than before the swap
+proc slacks_hold {before after limit} {
+  foreach old $before new $after {
+    if {$new < $limit && $new < $old - 0.001} {
+      return 0
+    }
+  }
+  return 1
 }
 
 set swaps {}
@@ -105,10 +180,26 @@ proc hold_round {mode} {
   set swapped 0
   foreach miss $misses {
     lassign $miss endpoint slack instances
-    set swap [slow_hold_path $instances $::setup_guard 1]
-    if {[llength $swap] > 0} {
-      record_swap {*}$swap "hold $mode $endpoint [format %.2f $slack] ps"
-      incr swapped
+    foreach inst $instances {
+      set from [[$inst getMaster] getName]
+      set to [vt_step $from slower]
+      if {$to eq ""} {
+        continue
+      }
+      if {[string match hold* [$inst getName]]} {
+        continue
+      }
+      set pins [output_pins $inst]
+      set before [pin_slacks $pins slack_max]
+      set slews_before [sta::max_slew_violation_count]
+      swap_master $inst $to
+      if {[slacks_hold $before [pin_slacks $pins slack_max] $::setup_guard]
+          && [sta::max_slew_violation_count] <= $slews_before} {
+        record_swap $inst $from $to "hold $mode $endpoint [format %.2f $slack] ps"
+        incr swapped
+        break
+      }
+      swap_master $inst $from
     }
   }
   return [list [llength $misses] $swapped]
