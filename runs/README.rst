@@ -220,6 +220,46 @@ table.
      - 0
      - 17,543.7 (cell and macro area, sign-off)
      - Ninth pass: the release 1.1 candidate, area recovery
+   * - route-10
+     - 6e679db (flow dc711c9)
+     - finished; whole sign-off run FAIL (stale clock rows in the pending list; mutants open)
+     - +28.7 (extracted by sign-off)
+     - 0
+     - +1.22 (func and shift, FF)
+     - 0
+     - 0
+     - 10,020.3 (cell area, sign-off; 2,854 hold cells)
+     - Tenth pass: the clock pin split without a gap
+   * - hold-t1
+     - 6e679db (flow fbaa951)
+     - clock tree, on route-10's placement
+     - 0.00 (after the stage's repair, placement estimates)
+     - 0
+     - -7.28
+     - not run
+     - not run
+     - n/a (1,340 hold cells at the stage, route-10 2,307)
+     - Tenth pass: the clock pin split without a gap
+   * - route-11
+     - 6e679db (flow fbaa951)
+     - stopped in detailed route (machine out of memory)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a (about 2,055 hold cells before the detailed route)
+     - Tenth pass: the clock pin split without a gap
+   * - route-12
+     - 6e679db (flow fbaa951)
+     - swaps after the one detailed route; stopped in the wire ECO
+     - +30.4 (route stage's extraction)
+     - 0
+     - -3.30 (after the swaps)
+     - 0
+     - 0 (detailed route)
+     - n/a (2,055 hold cells before the wire ECO, which added 839)
+     - Twelfth pass: hold misses slowed by threshold voltage at the tree stage
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
