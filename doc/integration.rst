@@ -10,15 +10,18 @@ ring along its north edge and has its scan pins on its south edge. Ports and
 registers are described in the interface description, the design in the
 specification.
 
-The block is not signed off. The figures below come from the finished block
-of run route-9, the candidate for release 1.1 (commit 51f8986, RTL 6e679db),
-whose whole sign-off run ended SIGNOFF FAIL on the clock pin slew of four
-registers (61.3 ps at TT, against 60) with the mutants check open. The misses
-and limits that matter to the chip are listed under `Open items`_. Release
-1.1's outline, pins, supply pins and reserved stripes come from the netlist
-through the floorplan scripts and do not change with the flow fix that
-follows. Release 1.0 (run route-8, commit a8a1575) is 232.47 x 166.05 um, and
-its figures are in its run record.
+The block is not signed off, and release 1.1 has not gone out. Its
+candidate is the flow of commit 2bdbf13 (RTL 6e679db), which run route-10
+built from commit dc711c9 (the same flow); that block passed every sign-off
+check but mutants. Its views were not recorded, so the views, the insertion
+delay table and the power tables below still come from the block of run
+route-9 (commit 51f8986), the earlier candidate, where they say so. The
+outline, pins, supply pins and reserved stripes come from the netlist through
+the floorplan scripts, and the stages up to placement have the same inputs in
+runs route-9, route-10 and route-13 (route-12 and route-13 gave the same
+placed database), so they hold for the candidate. The misses and limits that
+matter to the chip are listed under `Open items`_. Release 1.0 (run route-8,
+commit a8a1575) is 232.47 x 166.05 um, and its figures are in its run record.
 
 Placement
 =========
@@ -316,6 +319,13 @@ near the mean (see `Port budgets`_).
 The SRAM clock pins hang on the register tree and arrive at 369 to 390 ps at SS
 and 223 to 237 ps at FF.
 
+On the block of run route-10 (``make clock-arrival``), ``clk`` arrives at
+359.4, 391.3 and 426.4 ps at SS (minimum, mean, maximum; skew 67.0 ps) and at
+212.7, 235.2 and 258.2 ps at FF; its SRAM clock pins at 373.0 to 389.2 ps at SS
+and 222.0 to 239.1 ps at FF; ``ring_clk`` at 170.5 to 194.3 ps at SS and
+100.3 to 120.6 ps at FF. The Liberty clock tree paths of that block have not
+been written.
+
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-flop synchroniser of its own domain, and each can be
 used alone. Below the synchronisers the resets are synchronous, so the domain's
@@ -540,21 +550,23 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-The views above come from the block of run route-9, the candidate for
-release 1.1. Its whole sign-off run ended in SIGNOFF FAIL with 25 checks
-passed; setup, hold, recovery, removal and signal slew pass in both modes at
-SS, TT and FF. Those that concern the chip:
+The views above come from the block of run route-9, the earlier candidate;
+those of the current candidate (route-10's flow, commit 2bdbf13) have not
+been recorded. Route-10's block passed every sign-off check but mutants;
+setup, hold, recovery, removal and signal slew pass in both modes at SS, TT
+and FF. Those that concern the chip:
 
-* Four sample writer registers read 61.3 ps of clock slew at TT, against 60.
-  The flow fix (commit ee44350) moves them to a clock buffer of their own and
-  has not been built, so their clock arrival and the input budgets of
-  ``smp_valid``, ``smp_i`` and ``smp_q`` can change by a few ps in the
-  release.
-* The mutants check stands at 25 of 30 caught, where 26 are needed. It does
-  not change the views.
-* The block's worst hold is +4.2 ps at TT and its worst setup +13.7 ps at SS,
-  both on internal paths, which leaves little margin if the chip times the
-  block flat from its netlist and SPEF.
+* The views of the candidate have not been written and checked. Its clock
+  arrivals differ from route-9's by up to 4.5 ps (the earliest register at SS)
+  and by 1.0 ps at the mean (see `Clocks
+  and resets`_).
+* The mutants check stands at 24 of 30 caught (route-10), where 26 are
+  needed. It does not change the views.
+* The block's worst hold is +1.22 ps at FF and its worst setup +28.7 ps at
+  SS (route-10), which leaves little margin if the chip times the block flat
+  from its netlist and SPEF. Flat timing at the top has not been run.
+* The block holds 2,854 hold cells, against the release's target of 2,100.
+  They are inside the block and change no view.
 
 Other limits of the hand-off:
 

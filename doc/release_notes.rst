@@ -5,12 +5,17 @@ Kirkbean-CORR release notes
 Release 1.1
 ===========
 
-Release 1.1 has not gone out. Its candidate block, run route-9 from commit
-51f8986, meets the area target but missed sign-off's clock pin slew limit by
-1.3 ps on four registers, so its sign-off run ended SIGNOFF FAIL with 25
-checks passed, clocks failed and mutants open. The flow change that moves
-those pins (commit ee44350) has not been through a build. Release 1.0 stays
-the current release.
+Release 1.1 has not gone out. Its candidate is the flow of commit 2bdbf13
+(RTL 6e679db), which run route-10 built from commit dc711c9 (the same flow)
+by ``make build/flow/final.gds THREADS=11`` in a clean checkout. ``make
+signoff`` on that block passed every check but mutants, apart from two clock
+rows of the pending list that it found stale (every clocks item passed);
+commit 39b4ab7 drops them. It misses two targets, each after three
+attempts: 2,854 hold cells against the release's target of 2,100, and the
+mutants bar (24 of 30, against 26). Its views, their check and the release
+run are not recorded: route-10's build folder was not kept, and the clean
+rebuild of commit 2bdbf13 (run route-13) had not finished when these notes
+were written. Release 1.0 stays the current release.
 
 Release 1.1 is release 1.0's function, clock, modes and targets in less area,
 built by a flow that routes the block once. The RTL is the same (6e679db), as
@@ -24,13 +29,18 @@ What changed
   everywhere. The taps, the tap array and the rotator are mapped first with
   the platform's cell list, and the rest of the logic may use the kit's weak
   ``*xp*`` and ``*x1p*`` cells (record "Synthesis area recovery").
+- The outline follows the new netlist by the requirements' rule (1.4 to 1,
+  48% starting utilisation), with pins, macros, grid and stripes placed by
+  the floorplan scripts' queries.
 - The tree stage moves every register or macro clock pin that the tree
-  builder leaves on a trunk net, so the clock pin stage of release 1.0 and
-  its whole-block route are gone. Hold is repaired there without a margin.
+  builder leaves on a trunk net, and moves the slowest clock pins of a leaf
+  to a copy of its driver where the leaf is slow, so the clock pin stage of
+  release 1.0 and its whole-block route are gone. Hold is repaired there
+  without a margin.
 - The route stage repairs slew, setup and hold on global-route parasitics
   with margins measured against sign-off's extraction of release 1.0, and
-  routes the block once. The swap stage follows, and the wire ECO runs only
-  when the swaps leave a miss.
+  routes the block once. The swap stage follows; the wire ECO runs only when
+  the swaps leave a miss, and in route-10 it did not run.
 - The Liberty models carry the 5% OCV derates and the port wires, with an
   early library per corner for hold, and ``make check-views`` fails on a model
   that is optimistic by more than 1 ps against the block's derated timing.
@@ -39,50 +49,65 @@ What changed
 What it gained
 --------------
 
-.. list-table:: Release 1.1 candidate (run route-9) against release 1.0 (run route-8)
+.. list-table:: Release 1.1 candidate (run route-10) against release 1.0 (run route-8)
    :header-rows: 1
 
    * - figure
-     - route-9
-     - route-8
+     - release 1.1 candidate
+     - release 1.0
    * - standard-cell area (sign-off)
-     - 10,088.8 um2
+     - 10,020.3 um2 (-14.6%)
      - 11,731.7 um2
    * - die
-     - 221.51 x 158.22 um (35,047.0 um2)
+     - 221.51 x 158.22 um (35,047.0 um2, -9.2%)
      - 232.47 x 166.05 um (38,601.6 um2)
    * - cells synthesised, in the finished block
-     - 63,606 and 71,219
+     - 63,606 and 70,586
      - 73,774 and 80,996
    * - hold cells
-     - 3,459
+     - 2,854
      - 4,200
    * - clock skew of ``clk`` (sign-off)
-     - 74.9 ps
+     - 67.0 ps
      - 101.9 ps
    * - setup at SS, worst hold
-     - +13.7 ps, +4.2 ps (TT)
+     - +28.7 ps, +1.22 ps (FF)
      - +8.8 ps, +2.67 ps (FF)
    * - power at TT with macros (sign-off)
-     - 41.33 mW
+     - 41.34 mW
      - 42.71 mW
    * - build time at 11 threads
-     - 2 h 54 min (two detailed routes)
+     - 1 h 49 min (one detailed route)
      - 4 h 34 min (three)
    * - Liberty models against the block's derated timing
-     - within 0.01 ps
+     - not run on route-10; route-9's within 0.01 ps
      - optimistic by up to 39 ps
 
 Known limitations
 -----------------
 
-- Clock pin slew: 61.3 ps at TT on four sample writer registers, against
-  60 ps. Commit ee44350 is the fix, not yet built.
-- Hold cells: 3,459 against the release's target of 2,100.
-- Mutants: 25 of 30 caught, against 26.
+- Hold cells: 2,854 against the target of 2,100. Most sit on
+  register-to-register copies at FF. Slowing the data paths of hold misses by
+  threshold voltage at the tree stage (run route-12) gave 2,055 before the
+  wire ECO, which a scan enable net over the slew limit then called for, and
+  the ECO's repair added 839; that change is reverted.
+- Mutants: 24 of 30 caught, against 26. No survivor changes a port in any
+  cycle.
+- The block's worst hold is +1.22 ps at FF on sign-off's extraction, which
+  leaves little margin if the chip times the block flat from its netlist and
+  SPEF; flat timing at the top has not been run.
 - The synthesis uses the kit's weak ``*xp*`` cells outside the taps and the
-  rotator, which the platform keeps out to ease congestion. Route-9 routed
-  with no violation in 54 minutes, 12 minutes less than route-8.
+  rotator, which the platform keeps out to ease congestion.
+- The SRAM macros have typical-only Liberty views, so paths through them at
+  SS and FF are estimates (the block's own timing adds a 10% derate on
+  them).
+- The Liberty models cover ``func`` only; ``shift`` is timed at the chip
+  with the netlist, the SPEF and the ``shift`` constraints.
+- The power script's activity comes from the testbench's runs and its
+  parasitics are estimated from placement.
+- No test patterns have been generated; only the shift of every chain has
+  been simulated. The views have been read back by the project's own check
+  only, not by a tool of the chip.
 
 Release 1.0
 ===========

@@ -260,6 +260,16 @@ table.
      - 0 (detailed route)
      - n/a (2,055 hold cells before the wire ECO, which added 839)
      - Twelfth pass: hold misses slowed by threshold voltage at the tree stage
+   * - route-13
+     - 6e679db (flow 2bdbf13, as route-10)
+     - in detailed route, unfinished when recorded
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a (2,307 and 547 hold cells at the tree and route stages, as route-10)
+     - Thirteenth pass: clean rebuild of the release 1.1 candidate (unfinished)
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.

@@ -1,14 +1,16 @@
 # Kirkbean-CORR
 
 **Release 1.1 is not out yet, and release 1.0 is the current release.** Release 1.1 is
-release 1.0's function in less area. Its candidate block, run route-9 from commit
-51f8986, meets the area target (10,088.8 against 10,560 um2) but missed sign-off's
-clock pin slew limit by 1.3 ps on four registers (61.3 ps at TT, against 60), so its
-sign-off run ended SIGNOFF FAIL. The flow change that moves those pins (commit ee44350)
-has not been through a build yet. It also misses the hold cell target (3,459 against
-2,100) and, like release 1.0, the mutants bar (25 of 30, against 26). Release 1.0,
-built from commit a8a1575 (run route-8), is not signed off either: it goes out with the
-mutants miss alone (see [signoff/pending](signoff/pending) and
+release 1.0's function in less area. Its candidate is the flow of commit 2bdbf13 (RTL
+6e679db), which run route-10 built from commit dc711c9, whose flow is the same: it meets the
+area target (10,020.3 against 10,560 um2 of standard cells), routes the block once, and
+passed every sign-off check but mutants, with the hold cell target missed (2,854 against
+2,100, after three attempts) and the mutants bar missed (24 of 30, against 26). Its views,
+their check and the `--release` run are not recorded: route-10's build folder was not
+kept, and the clean rebuild of commit 2bdbf13 (run route-13) was still in its detailed
+route, with every earlier stage's figures equal to route-10's, when this record was
+written. Release 1.0, built from commit a8a1575 (run route-8), is not signed off either: it
+goes out with the mutants miss alone (see [signoff/pending](signoff/pending) and
 [Kirkbean-CORR release notes](doc/release_notes.rst)).
 
 Kirkbean-CORR is the Galileo E5 AltBOC pilot correlator of a survey GNSS receiver: 16
@@ -21,71 +23,74 @@ registers are in [Kirkbean-CORR interface](doc/interface.rst).
 
 ![Routed layout (run route-9)](runs/final.png)
 
-The picture is the finished block of run route-9: the sample RAM on the west edge, the
+The picture is the finished block of run route-9, whose stages up to placement have the
+same inputs as route-10's (the picture of route-10's finished block was not kept): the sample RAM on the west edge, the
 state RAM west of centre on the south edge, the four totals banks in facing pairs on the
 south-east, the tap array and the rest of the logic above them. The placed block of an
 earlier run is in [runs/place.png](runs/place.png).
 
 ## Targets and results
 
-Figures name the run (records in [runs/](runs/README.rst)). Run route-9 built the release
-1.1 candidate from a clean checkout of commit 51f8986 (RTL 6e679db) into an empty build
-folder with `make build/flow/final.gds THREADS=11`, then ran `make signoff THREADS=8`,
-`make views`, `make check-views` and the `--release` run. Run route-8 built release 1.0
-the same way from commit a8a1575.
+Figures name the run (records in [runs/](runs/README.rst)). Run route-10 built the
+release 1.1 candidate from a clean clone of commit dc711c9 into an empty build folder with
+`make build/flow/final.gds THREADS=11`, then ran `make signoff THREADS=4`. Commit 2bdbf13
+has the same flow; it drops the two clock rows that route-10's sign-off run found stale
+from the pending list, and reverts the tree stage change of run route-12. Run route-8
+built release 1.0 the same way from commit a8a1575.
 
-| target | limit | release 1.1 candidate (route-9, 51f8986) | release 1.0 (route-8, a8a1575) |
+| target | limit | release 1.1 candidate (route-10, flow of 2bdbf13) | release 1.0 (route-8, a8a1575) |
 |---|---|---|---|
-| standard-cell area (sign-off) | at most 10,560 um2 for release 1.1 | 10,088.8 um2 | 11,731.7 um2 |
-| hold cells (`scripts/hold_buffers.tcl`) | at most 2,100 for release 1.1 | 3,459, **missed** | 4,200 |
-| outline | 1.4 : 1 at 48%, from the netlist | die 221.51 x 158.22 um (35,047.0 um2), 51.9% placed | 232.47 x 166.05 um (38,601.6 um2), 51.4% placed |
-| build time, `make build/flow/final.gds THREADS=11` | under 3 h, one detailed route | 2 h 54 min, with the wire ECO's second route, **one route missed** | 4 h 34 min, three routes |
-| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +13.7 ps | +8.8 ps |
-| hold, both modes | slack >= 0 | +4.2 ps at TT, +5.0 ps at FF, +5.4 ps at SS | +2.67 ps at FF |
-| clock pin slew | at most 60 ps at TT | 61.3 ps, 4 of 12,442 pins over, **missed** | 48.5 ps, none over |
-| signal slew | Liberty's 320 ps | 279.4 ps worst (SS), none over | 269.6 ps, none over |
-| port registers | within 48.9 ps of the mean arrival | 37.9 ps | 42.5 ps |
-| clock skew, `clk` (sign-off) | | 74.9 ps | 101.9 ps |
+| standard-cell area (sign-off) | at most 10,560 um2 for release 1.1 | 10,020.3 um2 | 11,731.7 um2 |
+| hold cells (`scripts/hold_buffers.tcl`) | at most 2,100 for release 1.1 | 2,854, **missed** | 4,200 |
+| outline | 1.4 : 1 at 48%, from the netlist | die 221.51 x 158.22 um (35,047.0 um2), 51.7% placed | 232.47 x 166.05 um (38,601.6 um2), 51.4% placed |
+| build time, `make build/flow/final.gds THREADS=11` | under 3 h, one detailed route | 1 h 49 min (6,529 s, part of it beside another run), one detailed route | 4 h 34 min, three routes |
+| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +28.7 ps | +8.8 ps |
+| hold, both modes | slack >= 0 | +1.22 ps at FF, +5.09 ps at TT, +3.27 ps at SS | +2.67 ps at FF |
+| clock pin slew | at most 60 ps at TT | 46.7 ps, none over | 48.5 ps, none over |
+| signal slew | Liberty's 320 ps | passed in both modes at SS, TT and FF; the worst figure was not kept | 269.6 ps, none over |
+| port registers | within 48.9 ps of the mean arrival | 33.7 ps | 42.5 ps |
+| clock skew, `clk` (sign-off) | | 67.0 ps | 101.9 ps |
 | ring clock, 10 ns; modes and crossings | met; both constrained; every crossing listed | met; sdc, constrained, exceptions and crossings pass | same |
 | pin sides, layers, M7 reservation | as the specification | 253 pins on their sides, signal M2 to M7, 7 stripes at 33.3% | same |
-| SLVT share | at most 32% of cells | 19.7% (14,000 of 71,219 cells) | 9.6% |
-| static IR drop | at most 2% per rail | 1.45% (10.18 mV) | 1.43% (9.99 mV) |
+| SLVT share | at most 32% of cells | 19.8% (13,994 of 70,586 cells) | 9.6% |
+| static IR drop | at most 2% per rail | 1.455% (10.19 mV) | 1.43% (9.99 mV) |
 | DRC, LVS, routing | clean | clean | clean |
-| power, 16 channels (sign-off, TT, with macros) | | 41.33 mW | 42.71 mW |
-| idle power (power script) | at most 15% of full load | 9.2%, 2.25 mW (16 channels 24.52 mW) | 8.3%, 2.34 mW |
-| four-channel power (power script) | at most 35% of full load | 31.9%, 7.82 mW | 31.2%, 8.83 mW |
+| power, 16 channels (sign-off, TT, with macros) | | 41.34 mW | 42.71 mW |
+| idle power (power script) | at most 15% of full load | 9.22%, 2.26 mW | 8.3%, 2.34 mW |
+| four-channel power (power script) | at most 35% of full load | 31.95%, 7.83 mW | 31.2%, 8.83 mW |
 | burst, channel switch | at most 140 and 12 cycles | 137 and 10 | 137 and 10 |
-| mutants | 85% caught (26 of 30), 70% in control logic | 25 of 30 (83.3%), **missed**; 17 of 20 in control logic | 24 of 30, missed |
+| mutants | 85% caught (26 of 30), 70% in control logic | 24 of 30 (80%), **missed**; 17 of 20 in control logic | 24 of 30, missed |
 | line and branch coverage | at least 90% | 97.67% and 97.70% | same |
-| scan shift, reset check, floorplan check, clock arrival | pass | pass: 17 chains shift, no unknown control output, floorplan check 0 failures, clk skew 74.9 ps at SS | pass |
-| Liberty models against the block's derated timing | at most 1 ps optimistic (`make check-views`) | 76 items pass, margins 0.00 ps | optimistic by 25 to 36 ps on setup at SS, fails the new check (run views-derate) |
-| `--release` run | SIGNOFF PASS | SIGNOFF FAIL, 26 passed, clocks and mutants failed (1,796 s) | SIGNOFF FAIL, mutants only |
-| size | about 50,000 cells (ceiling 100,000) | 63,606 synthesised, 71,219 in the finished block | 73,774 and 80,996 |
+| scan shift, reset check, floorplan check, clock arrival | pass | pass: 17 chains shift, no unknown control output, floorplan check 0 failures, clk skew 67.0 ps at SS | pass |
+| Liberty models against the block's derated timing | at most 1 ps optimistic (`make check-views`) | not run on this block; route-9's views passed all 76 items, margins 0.00 ps | optimistic by 25 to 36 ps on setup at SS, fails the check (run views-derate) |
+| `--release` run | SIGNOFF PASS | not run on this block; `make signoff` ended SIGNOFF FAIL on the two stale clock rows of the pending list (every clocks item passed) and mutants | SIGNOFF FAIL, mutants only |
+| size | about 50,000 cells (ceiling 100,000) | 63,606 synthesised, 70,586 in the finished block | 73,774 and 80,996 |
 
 ## What is closed and what is open
 
-Closed for release 1.1: synthesis maps for area where timing allows (10,088.8 um2 of
-standard cells, 14% under release 1.0), the outline follows the new netlist by the
-floorplan scripts' rule, the tree stage moves clock pins off trunk nets, the route stage
-repairs on global-route parasitics with measured margins, and the Liberty models carry the
-block's derates and pass the stricter check of the views. Setup, hold, recovery and
-removal pass in both modes at SS, TT and FF on sign-off's extraction (run route-9), as does
-every other sign-off check but clock pin slew and mutants.
+Closed for release 1.1: synthesis maps for area where timing allows (10,020.3 um2 of
+standard cells, 14.6% under release 1.0), the outline follows the new netlist by the
+floorplan scripts' rule, the tree stage moves clock pins off trunk nets and splits slow
+leaves, the route stage repairs on global-route parasitics with measured margins and
+routes the block once, threshold-voltage swaps mend what the route leaves without a wire
+ECO, and the Liberty models carry the block's derates and pass the stricter check of the
+views. Setup, hold, recovery and removal pass in both modes at SS, TT and FF on sign-off's
+extraction (run route-10), as does every other sign-off check but mutants.
 
 Open, each a row in [signoff/pending](signoff/pending) where the sign-off command reports it:
 
-- Clock pin slew: four sample writer registers share a leaf with the sample RAM's clock
-  pins and read 61.3 ps at TT. The split that moves such pins needed a gap over 10 um
-  between the sinks, and there is none on that leaf. Commit ee44350 moves the slowest pins
-  of a leaf without a gap; a dry run picks this leaf at the tree stage, but the change has
-  not been through a build. The wire ECO ran because of these pins, so the build routed
-  the block twice and took 2 h 54 min (1 h 41 min without it).
-- Hold cells: 3,459 against 2,100 (release 1.0: 4,200). The tree stage now repairs hold
-  without a margin and the route stage with 5 ps, but the wire ECO added 563 with its 10
-  ps margin. Most sit on register-to-register copies, which give little delay beyond the
-  hold uncertainty and derates at FF.
-- Mutants: 25 of 30 caught in the all-modules draw (the tool set aside tap 14's clock
-  gate, which route-8 counted as a survivor), where 26 are needed. None of the five
+- Views, their check and the release run of the candidate: not recorded (see above).
+- Hold cells: 2,854 against 2,100 (release 1.0: 4,200), after three attempts. Route-9
+  repaired hold at the tree stage without a margin and at the route stage with 5 ps, and
+  its wire ECO added 563 (3,459). Route-10 routes once with no wire ECO
+  (2,854: 2,307 from the tree stage, 547 from the route stage). Route-12 slowed hold
+  misses' data paths by one threshold-voltage flavour at the tree stage and had 2,055
+  before its wire ECO, but 25 scan enable pins over the slew limit and five scan hops
+  called for that ECO, whose repair added 839 more, so commit 2bdbf13 reverts it. What
+  limits the count: most cells sit on register-to-register copies (a flop, one inverter
+  and a flop, since the scan flops have only an inverted output), which give little delay
+  beyond the 8 ps hold uncertainty and the derates at FF.
+- Mutants: 24 of 30 caught in the all-modules draw (route-10; route-9's run set tap 14's clock gate aside and counted 25), where 26 are needed. None of the
   survivors changes a port in any cycle; the row gives the reason for each and the three
   recorded attempts.
 
@@ -99,7 +104,7 @@ It is not signed off: the mutants check is a listed miss after three attempts, a
 `--release` run (SIGNOFF FAIL, on mutants alone) is recorded in the run record "Eighth
 pass: the release block, built from a clean checkout" ([runs/](runs/README.rst)). Chip
 integration's notes are in [Kirkbean-CORR integration notes](doc/integration.rst), which
-now give release 1.1's outline.
+give the release 1.1 candidate's outline and figures.
 
 ## RTL freeze
 
@@ -110,7 +115,7 @@ applied in an epoch's start cycle split across that epoch; the config run's swee
 commits across epoch starts fails on 297a287 and passes on 6e679db. The change adds one
 clock gate and no port. Synthesis counts 73,780 cells (Yosys's statistics) against 73,628
 before, and sign-off counts 73,774 (run route-8); release 1.1's synthesis of the same RTL
-counts 63,606 (run route-9). From here an RTL change needs a reason from a report, a review
+counts 63,606 (runs route-9, route-10 and route-13). From here an RTL change needs a reason from a report, a review
 or a failing test, named in its commit.
 
 ## Building and testing
@@ -122,8 +127,8 @@ The test command, which CI runs, is
 It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. On a clean clone of commit 51f8986 it took 7 min 45 s on this machine's 15 cores, beside
-the flow's placement and clock tree at 11 threads.
+database. On a clean clone of commit 2bdbf13 it took 15 min 5 s on this machine's 15 cores, beside
+the flow's placement and clock tree at 11 threads (run route-13).
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
 `route`, `eco-swap`, `eco`, `finish` (each restarts from the stage whose inputs changed;
@@ -141,10 +146,11 @@ the finished block), `make xcheck` (the four-state reset check of the RTL in Ica
 `make bench`, `make cases` (regenerates the test cases from the reference model) and
 `make signoff` (the whole sign-off run on the finished layout, which renews
 runs/signoff.csv, then the project's own scripts on it). `THREADS` pins the thread count
-(default 4), and a run repeats exactly at the same count. Run route-9 built every stage
-from an empty build folder with `make build/flow/final.gds THREADS=11` in 2 h 54 min
-(the route stage took 67 minutes and the wire ECO's whole-block route 60, at about
-30 GB), and `make signoff THREADS=8` took 33 minutes.
+(default 4), and a run repeats exactly at the same count. Run route-10 built every stage
+from an empty build folder with `make build/flow/final.gds THREADS=11` in 1 h 49 min
+(the route stage took 70 minutes, its detailed route at about 29 GB, which leaves no room
+for a sign-off run beside it on a 48 GB machine), and `make signoff THREADS=4` took over
+half an hour.
 The targets that read the finished block (`views` aside) build nothing, and
 `power` and `scan-sim` rebuild the database they are given when a flow script has changed.
 build/ may be a link to a folder outside the checkout; every result is rebuilt from the
