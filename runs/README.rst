@@ -262,14 +262,14 @@ table.
      - Twelfth pass: hold misses slowed by threshold voltage at the tree stage
    * - route-13
      - 6e679db (flow 2bdbf13, as route-10)
-     - in detailed route, unfinished when recorded
-     - n/a
-     - n/a
-     - n/a
+     - finished, release 1.1; whole sign-off run OPEN (mutants), release run FAIL (mutants alone); views pass
+     - +28.7 (extracted by sign-off)
      - 0
-     - not run
-     - n/a (2,307 and 547 hold cells at the tree and route stages, as route-10)
-     - Thirteenth pass: clean rebuild of the release 1.1 candidate (unfinished)
+     - +1.22 (func and shift, FF)
+     - 0
+     - 0
+     - 10,020.3 (cell area, sign-off; 2,854 hold cells)
+     - Thirteenth pass: release 1.1, built from a clean checkout
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
