@@ -10,18 +10,13 @@ ring along its north edge and has its scan pins on its south edge. Ports and
 registers are described in the interface description, the design in the
 specification.
 
-The block is not signed off, and release 1.1 has not gone out. Its
-candidate is the flow of commit 2bdbf13 (RTL 6e679db), which run route-10
-built from commit dc711c9 (the same flow); that block passed every sign-off
-check but mutants. Its views were not recorded, so the views, the insertion
-delay table and the power tables below still come from the block of run
-route-9 (commit 51f8986), the earlier candidate, where they say so. The
-outline, pins, supply pins and reserved stripes come from the netlist through
-the floorplan scripts, and the stages up to placement have the same inputs in
-runs route-9, route-10 and route-13 (route-12 and route-13 gave the same
-placed database), so they hold for the candidate. The misses and limits that
-matter to the chip are listed under `Open items`_. Release 1.0 (run route-8,
-commit a8a1575) is 232.47 x 166.05 um, and its figures are in its run record.
+These notes describe release 1.1, the block built from commit 2bdbf13 (RTL
+6e679db) in run route-13, and every figure below comes from that run unless
+it names another. The block is not signed off. It passed every sign-off check
+but mutants, and it holds more hold cells than the release aimed at; neither
+changes the views. The misses and limits that matter to the chip are listed
+under `Open items`_. Release 1.0 (run route-8, commit a8a1575) is 232.47 x
+166.05 um, and its figures are in its run record.
 
 Placement
 =========
@@ -33,7 +28,7 @@ the samples east and the stream west, FS would put the ring south, and S would
 do both. The quarter turns would lay the M4 and M5 pins and the reserved M7
 stripes across their layers' preferred directions.
 
-.. list-table:: Signal pins in block coordinates (run route-9)
+.. list-table:: Signal pins in block coordinates (run route-13)
    :header-rows: 1
    :widths: 10 8 50 8 24
 
@@ -67,7 +62,7 @@ stripes across their layers' preferred directions.
 
 The block needs no spacing of its own. Its cells, grid and obstructions stay
 inside the outline, with the standard-cell rows 1.08 um inside the top and
-bottom edges and 1.51 um inside the sides (run route-9). M1 to M6 are
+bottom edges and 1.51 um inside the sides. M1 to M6 are
 obstructed over the whole outline, so every pin is reached from outside it,
 and the gap between the two instances is set by the pin access that the chip
 needs on the facing edges. Side by side, the stream pins of one instance face
@@ -83,9 +78,9 @@ The chip may route M7 over the block in seven reserved stripes, which carry
 the front-end control and the second antenna's sample routes. Each stripe runs
 the full height of the block (y = 0 to 158.22 um), is 10.55 um wide (about 165
 tracks at the 64 nm M7 pitch) and holds no wire or via of the block. Together
-they take 33.3% of the width at a pitch of 31.64 um (run route-9).
+they take 33.3% of the width at a pitch of 31.64 um.
 
-.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-9)
+.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-13)
    :header-rows: 1
 
    * - Stripe
@@ -129,7 +124,7 @@ Views
 ``make views`` writes the views of the finished block into ``build/views``,
 and ``make check-views`` reads them back against the finished layout and its
 own timing. None of them is kept in the repository. The set written from run
-route-9 passed every item of that check (76 items).
+route-13 passed every item of that check (76 items).
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +223,7 @@ the SDC's 10 fF. The check fails an arc whose model is optimistic by more than
 for setup, hold and late clock to output, and block minus model for early clock
 to output, so a positive margin is on the safe side.
 
-.. list-table:: Margin of the models against the block's derated timing, ps (run views-derate)
+.. list-table:: Margin of the models against the block's derated timing, ps (run route-13)
    :header-rows: 1
 
    * - Corner
@@ -239,7 +234,7 @@ to output, so a positive margin is on the safe side.
    * - SS
      - 0.00
      - 0.00
-     - 0.02 to 0.07
+     - 0.02 to 0.06
      - 0.00
    * - TT
      - 0.00
@@ -272,7 +267,7 @@ are the minimum and maximum clock tree path (rising edge) of the models, and
 they are what a chip tree tool reads. The port budgets count from a register
 near the mean (see `Port budgets`_).
 
-.. list-table:: Insertion delay, ps (run route-9)
+.. list-table:: Insertion delay, ps (run route-13)
    :header-rows: 1
 
    * - Clock
@@ -286,45 +281,39 @@ near the mean (see `Port budgets`_).
    * - ``clk``
      - SS
      - 11,596
-     - 354.9
-     - 390.3
-     - 429.8
-     - 320.9
-     - 409.5
+     - 359.4
+     - 391.3
+     - 426.4
+     - 325.4
+     - 406.2
    * - ``clk``
      - FF
      - 11,596
-     - 213.8
-     - 234.7
-     - 264.3
-     - 200.8
-     - 258.1
+     - 212.7
+     - 235.2
+     - 258.2
+     - 200.0
+     - 252.0
    * - ``ring_clk``
      - SS
      - 846
-     - 170.0
-     - 181.9
-     - 192.4
-     - 146.5
-     - 176.0
+     - 170.5
+     - 182.0
+     - 194.3
+     - 146.9
+     - 178.0
    * - ``ring_clk``
      - FF
      - 846
-     - 99.9
+     - 100.3
      - 110.1
-     - 119.2
-     - 90.6
-     - 114.0
+     - 120.6
+     - 91.0
+     - 115.4
 
-The SRAM clock pins hang on the register tree and arrive at 369 to 390 ps at SS
-and 223 to 237 ps at FF.
-
-On the block of run route-10 (``make clock-arrival``), ``clk`` arrives at
-359.4, 391.3 and 426.4 ps at SS (minimum, mean, maximum; skew 67.0 ps) and at
-212.7, 235.2 and 258.2 ps at FF; its SRAM clock pins at 373.0 to 389.2 ps at SS
-and 222.0 to 239.1 ps at FF; ``ring_clk`` at 170.5 to 194.3 ps at SS and
-100.3 to 120.6 ps at FF. The Liberty clock tree paths of that block have not
-been written.
+The SRAM clock pins hang on the register tree and arrive at 373.0 to 389.2 ps
+at SS and 222.0 to 239.1 ps at FF. The skew of ``clk`` over its registers is
+67.0 ps at SS and 45.5 ps at FF.
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-flop synchroniser of its own domain, and each can be
@@ -446,7 +435,7 @@ Power
 Power enters on the M9 straps, which are the supply pins. Each is 1.6 um wide
 and runs from y = 1.07 to 157.15 um, and the chip's grid joins them from above.
 
-.. list-table:: M9 supply pins, left edge x in um (run route-9)
+.. list-table:: M9 supply pins, left edge x in um (run route-13)
    :header-rows: 1
    :widths: 10 90
 
@@ -461,12 +450,12 @@ The specification limits the static IR drop to 2% per rail (14 mV of 0.7 V),
 measured from the M9 pins, with these macro powers: 2.0 mW for each of the four
 ``fakeram_256x128`` totals banks, 1.5 mW for the ``fakeram7_64x256`` state RAM
 and 1.0 mW for the ``fakeregfile_128x64`` sample RAM. The block's own worst
-drop is 1.45% (10.2 mV on VDD; 1.44%, 10.0 mV, on VSS; sign-off, run route-9),
+drop is 1.455% (10.2 mV on VDD; 1.437%, 10.1 mV, on VSS; sign-off),
 at the sample RAM. The drop of the chip's grid up to the M9 pins adds to it, so
-of a 2% chip limit 0.55% (3.8 mV) is left for the top. The sign-off run puts
-the whole block with its macros at 41.33 mW at TT (run route-9).
+of a 2% chip limit 0.54% (3.8 mV) is left for the top. The sign-off run puts
+the whole block with its macros at 41.34 mW at TT.
 
-.. list-table:: Standard-cell power at TT, power script (run route-9)
+.. list-table:: Standard-cell power at TT, power script (run route-13)
    :header-rows: 1
 
    * - Load
@@ -477,26 +466,26 @@ the whole block with its macros at 41.33 mW at TT (run route-9).
      - Result
    * - full load
      - 16
-     - 24.52
+     - 24.51
      - 100%
      -
      -
    * - four channels
      - 4
-     - 7.82
-     - 31.9%
+     - 7.83
+     - 31.95%
      - 35%
      - met
    * - idle, samples flowing
      - 0
-     - 2.25
-     - 9.2%
+     - 2.26
+     - 9.22%
      - 15%
      - met
 
 The power script runs the testbench on the finished netlist and reads the
 activity at TT with parasitics estimated from placement. Of the idle power,
-1.41 mW (63%) is in the clock tree (run route-9); on route-3's block, where it
+1.42 mW (63%) is in the clock tree; on route-3's block, where it
 was split by position, most of it was in the trunk above the clock gates.
 
 
@@ -505,10 +494,10 @@ Scan
 
 Scan uses mux-D flops (``SDFH``), which have only a QN output, so the data
 inverts at every flop and a chain of odd length returns its pattern inverted.
-The 12,438 scan flops of run route-9 form 17 chains, stitched again by clock
+The 12,438 scan flops form 17 chains, stitched again by clock
 leaf after the clock tree. The four reset synchroniser flops are not scanned.
 
-.. list-table:: Chains (run route-9, traced on the finished netlist and shifted in simulation)
+.. list-table:: Chains (run route-13, traced on the finished netlist and shifted in simulation)
    :header-rows: 1
 
    * - Chains
@@ -550,21 +539,15 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-The views above come from the block of run route-9, the earlier candidate;
-those of the current candidate (route-10's flow, commit 2bdbf13) have not
-been recorded. Route-10's block passed every sign-off check but mutants;
-setup, hold, recovery, removal and signal slew pass in both modes at SS, TT
-and FF. Those that concern the chip:
+Release 1.1 passed every sign-off check but mutants; setup, hold, recovery,
+removal and signal slew pass in both modes at SS, TT and FF. Those that
+concern the chip:
 
-* The views of the candidate have not been written and checked. Its clock
-  arrivals differ from route-9's by up to 4.5 ps (the earliest register at SS)
-  and by 1.0 ps at the mean (see `Clocks
-  and resets`_).
-* The mutants check stands at 24 of 30 caught (route-10), where 26 are
-  needed. It does not change the views.
 * The block's worst hold is +1.22 ps at FF and its worst setup +28.7 ps at
-  SS (route-10), which leaves little margin if the chip times the block flat
-  from its netlist and SPEF. Flat timing at the top has not been run.
+  SS, which leaves little margin if the chip times the block flat from its
+  netlist and SPEF. Flat timing at the top has not been run.
+* The mutants check stands at 24 of 30 caught, where 26 are needed. It does
+  not change the views.
 * The block holds 2,854 hold cells, against the release's target of 2,100.
   They are inside the block and change no view.
 

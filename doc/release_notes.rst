@@ -5,21 +5,42 @@ Kirkbean-CORR release notes
 Release 1.1
 ===========
 
-Release 1.1 has not gone out. Its candidate is the flow of commit 2bdbf13
-(RTL 6e679db), which run route-10 built from commit dc711c9 (the same flow)
-by ``make build/flow/final.gds THREADS=11`` in a clean checkout. ``make
-signoff`` on that block passed every check but mutants, apart from two clock
-rows of the pending list that it found stale (every clocks item passed);
-commit 39b4ab7 drops them. It misses two targets, each after three
-attempts: 2,854 hold cells against the release's target of 2,100, and the
-mutants bar (24 of 30, against 26). Its views, their check and the release
-run are not recorded: route-10's build folder was not kept, and the clean
-rebuild of commit 2bdbf13 (run route-13) had not finished when these notes
-were written. Release 1.0 stays the current release.
-
 Release 1.1 is release 1.0's function, clock, modes and targets in less area,
 built by a flow that routes the block once. The RTL is the same (6e679db), as
-are ``FINE_TAPS`` (40) and the testbench.
+are ``FINE_TAPS`` (40) and the testbench. It is not signed off. It goes out
+with two listed misses, each after three attempts: 2,854 hold cells against
+the release's target of 2,100, and the mutants bar (24 of 30 caught, against
+26). The release run (``signoff run signoff/kirkbean_corr.toml --release``)
+gave SIGNOFF FAIL with 27 checks passed and mutants failed, in 2,895 s at 6
+jobs (run route-13).
+
+What is released
+----------------
+
+The hard macro built from commit 2bdbf13 by ``make
+build/flow/final.gds THREADS=11`` in a clean checkout with an empty build
+folder, as run route-13, with the views of ``make views`` on that block. The
+figures below come from run route-13. Run route-10 built the same flow from
+commit dc711c9 and gave the same figures.
+
+- Sign-off (``make signoff``): SIGNOFF OPEN, 26 checks passed, mutants open
+  on its pending row. Setup +28.7 ps at SS in ``func`` and +658.5 ps in
+  ``shift``; hold +1.22 ps at FF in both modes; clock pin slew 46.7 ps at TT;
+  signal slew 308 ps at worst, none over 320 ps; port register skew 24.7 ps
+  at SS in ``func`` against 48.9 ps; static IR drop 1.455% (10.2 mV); DRC, LVS
+  and routing clean.
+- Size: 63,606 cells synthesised and 70,586 in the finished block, die
+  221.508 x 158.22 um (35,047.0 um2), standard-cell area 10,020.3 um2, 41.34
+  mW for the whole block at TT on the workload run.
+- Function: the twelve testbench runs pass on RTL and on the synthesised and
+  final netlists; burst 137 cycles, channel switch 10 cycles; coverage 97.67%
+  of lines and 97.70% of branches; mutants 24 of 30 (all modules) and 17 of
+  20 (control logic).
+- Power script, standard cells at TT: idle 2.26 mW (9.22% of the 16-channel
+  load, limit 15%), four channels 7.83 mW (31.95%, limit 35%), 16 channels
+  24.51 mW.
+- Views: ``make check-views`` passes 76 items; the models are within 0.07 ps
+  of the block's derated timing, on the safe side.
 
 What changed
 ------------
@@ -40,7 +61,7 @@ What changed
 - The route stage repairs slew, setup and hold on global-route parasitics
   with margins measured against sign-off's extraction of release 1.0, and
   routes the block once. The swap stage follows; the wire ECO runs only when
-  the swaps leave a miss, and in route-10 it did not run.
+  the swaps leave a miss, and in route-13 it did not run.
 - The Liberty models carry the 5% OCV derates and the port wires, with an
   early library per corner for hold, and ``make check-views`` fails on a model
   that is optimistic by more than 1 ps against the block's derated timing.
@@ -49,11 +70,11 @@ What changed
 What it gained
 --------------
 
-.. list-table:: Release 1.1 candidate (run route-10) against release 1.0 (run route-8)
+.. list-table:: Release 1.1 (run route-13) against release 1.0 (run route-8)
    :header-rows: 1
 
    * - figure
-     - release 1.1 candidate
+     - release 1.1
      - release 1.0
    * - standard-cell area (sign-off)
      - 10,020.3 um2 (-14.6%)
@@ -77,10 +98,10 @@ What it gained
      - 41.34 mW
      - 42.71 mW
    * - build time at 11 threads
-     - 1 h 49 min (one detailed route)
+     - 2 h 52 min (one detailed route)
      - 4 h 34 min (three)
    * - Liberty models against the block's derated timing
-     - not run on route-10; route-9's within 0.01 ps
+     - within 0.07 ps, safe side
      - optimistic by up to 39 ps
 
 Known limitations
@@ -96,6 +117,8 @@ Known limitations
 - The block's worst hold is +1.22 ps at FF on sign-off's extraction, which
   leaves little margin if the chip times the block flat from its netlist and
   SPEF; flat timing at the top has not been run.
+- The build took 2 h 52 min on the machine of run route-13, within 8 minutes
+  of the 3-hour aim; route-10 took 1 h 49 min on an earlier machine.
 - The synthesis uses the kit's weak ``*xp*`` cells outside the taps and the
   rotator, which the platform keeps out to ease congestion.
 - The SRAM macros have typical-only Liberty views, so paths through them at

@@ -1,18 +1,5 @@
 # Kirkbean-CORR
 
-**Release 1.1 is not out yet, and release 1.0 is the current release.** Release 1.1 is
-release 1.0's function in less area. Its candidate is the flow of commit 2bdbf13 (RTL
-6e679db), which run route-10 built from commit dc711c9, whose flow is the same: it meets the
-area target (10,020.3 against 10,560 um2 of standard cells), routes the block once, and
-passed every sign-off check but mutants, with the hold cell target missed (2,854 against
-2,100, after three attempts) and the mutants bar missed (24 of 30, against 26). Its views,
-their check and the `--release` run are not recorded: route-10's build folder was not
-kept, and the clean rebuild of commit 2bdbf13 (run route-13) was still in its detailed
-route, with every earlier stage's figures equal to route-10's, when this record was
-written. Release 1.0, built from commit a8a1575 (run route-8), is not signed off either: it
-goes out with the mutants miss alone (see [signoff/pending](signoff/pending) and
-[Kirkbean-CORR release notes](doc/release_notes.rst)).
-
 Kirkbean-CORR is the Galileo E5 AltBOC pilot correlator of a survey GNSS receiver: 16
 channels time-share one datapath at 1.023 GHz, each with 40 fine taps at 0.1-chip spacing
 and four code-only sideband correlators, summed into 32-bit epoch totals that leave on a
@@ -21,68 +8,79 @@ Firmware configures it over a 100 MHz register ring. It is one flat hard macro i
 with six SRAM macros. The specification is [Kirkbean-CORR specification](doc/spec.rst); the ports and
 registers are in [Kirkbean-CORR interface](doc/interface.rst).
 
-![Routed layout (run route-9)](runs/final.png)
+**The current release is 1.1, built from commit 2bdbf13 (run route-13). It is not signed
+off.** It meets every target of the requirements at SS, TT and FF in both modes and the
+release's area target, and goes out with two listed misses, each after three attempts:
+2,854 hold cells against the release's target of 2,100, and the mutants bar (24 of 30
+caught, against 26). The `--release` run gave SIGNOFF FAIL on mutants alone. Release 1.0,
+commit a8a1575 (run route-8), stays buildable from that commit. What changed is in
+[Kirkbean-CORR release notes](doc/release_notes.rst), the hand-off in
+[Kirkbean-CORR integration notes](doc/integration.rst), and the misses in
+[signoff/pending](signoff/pending).
 
-The picture is the finished block of run route-9, whose stages up to placement have the
-same inputs as route-10's (the picture of route-10's finished block was not kept): the sample RAM on the west edge, the
-state RAM west of centre on the south edge, the four totals banks in facing pairs on the
-south-east, the tap array and the rest of the logic above them. The placed block of an
-earlier run is in [runs/place.png](runs/place.png).
+![Routed layout (run route-13)](runs/final.png)
+
+The finished block of release 1.1 (run route-13), 221.5 x 158.2 um: the sample RAM on the
+west edge, the state RAM west of centre on the south edge, the four totals banks in facing
+pairs on the south-east, the tap array and the rest of the logic above them. The placed
+block of an earlier run is in [runs/place.png](runs/place.png).
 
 ## Targets and results
 
-Figures name the run (records in [runs/](runs/README.rst)). Run route-10 built the
-release 1.1 candidate from a clean clone of commit dc711c9 into an empty build folder with
-`make build/flow/final.gds THREADS=11`, then ran `make signoff THREADS=4`. Commit 2bdbf13
-has the same flow; it drops the two clock rows that route-10's sign-off run found stale
-from the pending list, and reverts the tree stage change of run route-12. Run route-8
-built release 1.0 the same way from commit a8a1575.
+Figures name their run (records in [runs/](runs/README.rst)). Run route-13 built release
+1.1 from a clean clone of commit 2bdbf13 into an empty build folder with `make
+build/flow/final.gds THREADS=11`, then ran `make signoff`, `make views`, `make
+check-views` and the `--release` run on it; the figures are sign-off's unless the row
+names a script. Run route-8 built release 1.0 the same way from commit a8a1575.
 
-| target | limit | release 1.1 candidate (route-10, flow of 2bdbf13) | release 1.0 (route-8, a8a1575) |
+| target | limit | release 1.1 (route-13, 2bdbf13) | release 1.0 (route-8, a8a1575) |
 |---|---|---|---|
-| standard-cell area (sign-off) | at most 10,560 um2 for release 1.1 | 10,020.3 um2 | 11,731.7 um2 |
+| standard-cell area | at most 10,560 um2 for release 1.1 | 10,020.3 um2 | 11,731.7 um2 |
 | hold cells (`scripts/hold_buffers.tcl`) | at most 2,100 for release 1.1 | 2,854, **missed** | 4,200 |
-| outline | 1.4 : 1 at 48%, from the netlist | die 221.51 x 158.22 um (35,047.0 um2), 51.7% placed | 232.47 x 166.05 um (38,601.6 um2), 51.4% placed |
-| build time, `make build/flow/final.gds THREADS=11` | under 3 h, one detailed route | 1 h 49 min (6,529 s, part of it beside another run), one detailed route | 4 h 34 min, three routes |
-| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +28.7 ps | +8.8 ps |
-| hold, both modes | slack >= 0 | +1.22 ps at FF, +5.09 ps at TT, +3.27 ps at SS | +2.67 ps at FF |
+| outline | 1.4 : 1 at 48%, from the netlist | 221.508 x 158.22 um (35,047.0 um2), 51.7% placed | 232.47 x 166.05 um (38,601.6 um2), 51.4% placed |
+| build time, `make build/flow/final.gds THREADS=11` | under 3 h, one detailed route | 2 h 52 min (10,345 s), one detailed route, no wire ECO | 4 h 34 min, three routes |
+| core clock, setup at SS with 5% OCV, `func` | slack >= 0 at 977.5 ps | +28.7 ps (TT +127.7, FF +184.9) | +8.8 ps |
+| scan shift at 100 MHz, setup at SS | slack >= 0 | +658.5 ps | met (figure not recorded) |
+| hold, both modes | slack >= 0 at SS and FF | +1.22 ps at FF, +3.27 ps at SS, +5.09 ps at TT | +2.67 ps at FF |
 | clock pin slew | at most 60 ps at TT | 46.7 ps, none over | 48.5 ps, none over |
-| signal slew | Liberty's 320 ps | passed in both modes at SS, TT and FF; the worst figure was not kept | 269.6 ps, none over |
-| port registers | within 48.9 ps of the mean arrival | 33.7 ps | 42.5 ps |
-| clock skew, `clk` (sign-off) | | 67.0 ps | 101.9 ps |
+| signal slew | Liberty's 320 ps | 308 ps at SS, none over | 269.6 ps, none over |
+| port registers | within 48.9 ps of the mean arrival | 24.7 ps in `func`, 33.7 ps in `shift` | 42.5 ps |
+| clock skew, `clk` | | 67.0 ps | 101.9 ps |
 | ring clock, 10 ns; modes and crossings | met; both constrained; every crossing listed | met; sdc, constrained, exceptions and crossings pass | same |
 | pin sides, layers, M7 reservation | as the specification | 253 pins on their sides, signal M2 to M7, 7 stripes at 33.3% | same |
 | SLVT share | at most 32% of cells | 19.8% (13,994 of 70,586 cells) | 9.6% |
-| static IR drop | at most 2% per rail | 1.455% (10.19 mV) | 1.43% (9.99 mV) |
+| static IR drop | at most 2% per rail | 1.455% (10.2 mV) | 1.43% (9.99 mV) |
 | DRC, LVS, routing | clean | clean | clean |
-| power, 16 channels (sign-off, TT, with macros) | | 41.34 mW | 42.71 mW |
+| power, 16 channels (TT, with macros) | | 41.34 mW | 42.71 mW |
 | idle power (power script) | at most 15% of full load | 9.22%, 2.26 mW | 8.3%, 2.34 mW |
 | four-channel power (power script) | at most 35% of full load | 31.95%, 7.83 mW | 31.2%, 8.83 mW |
 | burst, channel switch | at most 140 and 12 cycles | 137 and 10 | 137 and 10 |
 | mutants | 85% caught (26 of 30), 70% in control logic | 24 of 30 (80%), **missed**; 17 of 20 in control logic | 24 of 30, missed |
 | line and branch coverage | at least 90% | 97.67% and 97.70% | same |
-| scan shift, reset check, floorplan check, clock arrival | pass | pass: 17 chains shift, no unknown control output, floorplan check 0 failures, clk skew 67.0 ps at SS | pass |
-| Liberty models against the block's derated timing | at most 1 ps optimistic (`make check-views`) | not run on this block; route-9's views passed all 76 items, margins 0.00 ps | optimistic by 25 to 36 ps on setup at SS, fails the check (run views-derate) |
-| `--release` run | SIGNOFF PASS | not run on this block; `make signoff` ended SIGNOFF FAIL on the two stale clock rows of the pending list (every clocks item passed) and mutants | SIGNOFF FAIL, mutants only |
+| scan shift, reset check, floorplan check, clock arrival | pass | pass: 17 chains shift, no unknown control output, floorplan check 0 failures | pass |
+| Liberty models against the block's derated timing | at most 1 ps optimistic (`make check-views`) | 76 items pass, margins 0.00 to +0.07 ps | optimistic by 25 to 36 ps on setup at SS, fails the check (run views-derate) |
+| `--release` run | SIGNOFF PASS | SIGNOFF FAIL, mutants alone (27 checks pass) | SIGNOFF FAIL, mutants alone |
 | size | about 50,000 cells (ceiling 100,000) | 63,606 synthesised, 70,586 in the finished block | 73,774 and 80,996 |
+
+Run route-10 built the same flow from commit dc711c9 on an earlier machine in 1 h 49 min
+and gave the same figures. The lock check of the sign-off runs in route-13's clone
+reported n/a, since the locked limits' source is not beside that clone; `signoff run
+--only lock` passed in the working checkout.
 
 ## What is closed and what is open
 
-Closed for release 1.1: synthesis maps for area where timing allows (10,020.3 um2 of
-standard cells, 14.6% under release 1.0), the outline follows the new netlist by the
-floorplan scripts' rule, the tree stage moves clock pins off trunk nets and splits slow
-leaves, the route stage repairs on global-route parasitics with measured margins and
-routes the block once, threshold-voltage swaps mend what the route leaves without a wire
-ECO, and the Liberty models carry the block's derates and pass the stricter check of the
-views. Setup, hold, recovery and removal pass in both modes at SS, TT and FF on sign-off's
-extraction (run route-10), as does every other sign-off check but mutants.
+Closed in release 1.1: synthesis maps for area where timing allows (14.6% less standard-cell
+area than release 1.0), the outline follows the new netlist by the floorplan scripts' rule,
+the tree stage moves clock pins off trunk nets and splits slow leaves, the route stage
+repairs on global-route parasitics with measured margins and routes the block once,
+threshold-voltage swaps mend what the route leaves without a wire ECO, and the Liberty
+models carry the block's derates and pass the stricter check of the views.
 
-Open, each a row in [signoff/pending](signoff/pending) where the sign-off command reports it:
+Open, each a row in [signoff/pending](signoff/pending):
 
-- Views, their check and the release run of the candidate: not recorded (see above).
 - Hold cells: 2,854 against 2,100 (release 1.0: 4,200), after three attempts. Route-9
   repaired hold at the tree stage without a margin and at the route stage with 5 ps, and
-  its wire ECO added 563 (3,459). Route-10 routes once with no wire ECO
+  its wire ECO added 563 (3,459). Route-10 and route-13 route once with no wire ECO
   (2,854: 2,307 from the tree stage, 547 from the route stage). Route-12 slowed hold
   misses' data paths by one threshold-voltage flavour at the tree stage and had 2,055
   before its wire ECO, but 25 scan enable pins over the slew limit and five scan hops
@@ -90,7 +88,8 @@ Open, each a row in [signoff/pending](signoff/pending) where the sign-off comman
   limits the count: most cells sit on register-to-register copies (a flop, one inverter
   and a flop, since the scan flops have only an inverted output), which give little delay
   beyond the 8 ps hold uncertainty and the derates at FF.
-- Mutants: 24 of 30 caught in the all-modules draw (route-10; route-9's run set tap 14's clock gate aside and counted 25), where 26 are needed. None of the
+- Mutants: 24 of 30 caught in the all-modules draw (route-13 and route-10; route-9's run
+  set tap 14's clock gate aside and counted 25), where 26 are needed. None of the
   survivors changes a port in any cycle; the row gives the reason for each and the three
   recorded attempts.
 
@@ -102,9 +101,7 @@ from that commit. Its hand-off views are built by `make views` and read back by
 check of the views now fails (run views-derate), so a chip that uses them must add its own.
 It is not signed off: the mutants check is a listed miss after three attempts, and the
 `--release` run (SIGNOFF FAIL, on mutants alone) is recorded in the run record "Eighth
-pass: the release block, built from a clean checkout" ([runs/](runs/README.rst)). Chip
-integration's notes are in [Kirkbean-CORR integration notes](doc/integration.rst), which
-give the release 1.1 candidate's outline and figures.
+pass: the release block, built from a clean checkout" ([runs/](runs/README.rst)).
 
 ## RTL freeze
 
@@ -146,11 +143,13 @@ the finished block), `make xcheck` (the four-state reset check of the RTL in Ica
 `make bench`, `make cases` (regenerates the test cases from the reference model) and
 `make signoff` (the whole sign-off run on the finished layout, which renews
 runs/signoff.csv, then the project's own scripts on it). `THREADS` pins the thread count
-(default 4), and a run repeats exactly at the same count. Run route-10 built every stage
-from an empty build folder with `make build/flow/final.gds THREADS=11` in 1 h 49 min
-(the route stage took 70 minutes, its detailed route at about 29 GB, which leaves no room
-for a sign-off run beside it on a 48 GB machine), and `make signoff THREADS=4` took over
-half an hour.
+(default 4), and a run repeats exactly at the same count. Run route-13 built every stage
+from an empty build folder with `make build/flow/final.gds THREADS=11` in 2 h 52 min
+(the route stage took 118 minutes, its detailed route 99 minutes at about 29 GB, which
+leaves no room for a sign-off run beside it on a 48 GB machine). The sign-off run of
+`make signoff THREADS=6` took about 50 minutes, beside the `--release` run at 6 jobs and
+`make views THREADS=2` (41 minutes); the three used about 24 GB together when
+memory was read.
 The targets that read the finished block (`views` aside) build nothing, and
 `power` and `scan-sim` rebuild the database they are given when a flow script has changed.
 build/ may be a link to a folder outside the checkout; every result is rebuilt from the
