@@ -124,8 +124,7 @@ The test command, which CI runs, is
 It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. On a clean clone of commit 2bdbf13 it took 15 min 5 s on this machine's 15 cores, beside
-the flow's placement and clock tree at 11 threads (run route-13).
+database. On a clean clone of commit 89f835e, alone on this machine's 15 cores, it took 16 min 3 s.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
 `route`, `eco-swap`, `eco`, `finish` (each restarts from the stage whose inputs changed;
