@@ -274,6 +274,11 @@ table.
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
 
+The power script's runs on route-13's finished block, with placement estimates
+and with the block's own extraction, are recorded in "Power of release 1.1 on
+its own extraction": on extraction idle is 2.58 mW (9.94%), four channels
+8.45 mW (32.49%) and 16 channels 25.99 mW.
+
 The scan shift simulation and the reset check of the RTL are recorded in "Scan
 shift simulation and reset unknown check": all 17 chains of the placed block at
 commit 6305d66 shift correctly, and every control output is known from reset on.

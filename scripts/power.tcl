@@ -50,9 +50,53 @@ if {[info exists ::env(SDC_FILE)]} {
 }
 read_sdc $sdc_file
 
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted ($::env(SPEF))"
+# Parasitics
+# The finished block is read with its own extraction, and every net that has a driver and a
+# load must be in it. A placed database without a SPEF gets wire estimates from the
+# placement, which is how the placed stages are judged.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set spef $::env(SPEF)
+  if {![file exists $spef] || [file size $spef] == 0} {
+    power_error "parasitics file $spef is missing or empty"
+  }
+  read_spef $spef
+  set spef_check $power_dir/spef_annotation.rpt
+  report_parasitic_annotation -report_unannotated > $spef_check
+  set fp [open $spef_check]
+  set spef_text [read $fp]
+  close $fp
+  # The tree's dummy loads drive no net, so a driver counts as missing only when its net has
+  # a load.
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+        $spef_text match listed driver_lines spef_partial]} {
+    power_error "no count of unannotated drivers in $spef_check"
+  }
+  set spef_missing {}
+  foreach pin_name [split [string trim $driver_lines] \n] {
+    set pin_name [string trim $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+      power_error "unannotated driver '$pin_name' in $spef_check is not in the netlist"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      lappend spef_missing [get_full_name $net]
+    }
+  }
+  if {[llength $spef_missing] > 0 || $spef_partial > 0} {
+    power_error [format "%d nets of %s have no parasitics and %d have some in %s, first %s" \
+      [llength $spef_missing] $netlist $spef_partial $spef [lrange $spef_missing 0 4]]
+  }
+  puts [format "power: every loaded net is in %s (%d drivers without a net load left out)" \
+    $spef $listed]
+  set parasitics "extracted ($spef)"
 } elseif {[file extension $netlist] eq ".odb"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
@@ -130,6 +174,103 @@ foreach cell $unnamed {
   }
 }
 
+# Clock network by branch
+# Each clock pin of a register, a gate or a tree buffer is traced up through the tree's
+# buffers. It sits below a gate when an integrated clock gate is met first, and on its
+# clock's full-rate trunk when the clock port is reached.
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$driver ne ""} {
+    return [get_cells -of_objects [lindex $driver 0]]
+  }
+  set port [get_ports -quiet -of_objects $net]
+  if {$port ne ""} {
+    return "port:[get_full_name [lindex $port 0]]"
+  }
+  return ""
+}
+
+proc clock_source {cell} {
+  global clock_source_of
+  set name [get_full_name $cell]
+  if {[info exists clock_source_of($name)]} {
+    return $clock_source_of($name)
+  }
+  set source none
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin clocks] eq ""} {
+      continue
+    }
+    set driver [clock_driver $pin]
+    if {$driver eq ""} {
+      continue
+    }
+    if {[string match port:* $driver]} {
+      set source $driver
+    } elseif {[string match ICG* [get_name [get_lib_cells -of_objects $driver]]]} {
+      set source gate
+    } else {
+      set source [clock_source $driver]
+    }
+    break
+  }
+  set clock_source_of($name) $source
+  return $source
+}
+
+set branches {trunk_clk trunk_ring_clk gates below_gates registers_full_rate registers_ring_clk
+  registers_gated other_clock}
+foreach branch $branches {
+  set branch_cells($branch) {}
+}
+foreach cell $cells {
+  set lib_name [get_name [get_lib_cells -of_objects $cell]]
+  set name [get_full_name $cell]
+  if {[string match ICG* $lib_name]} {
+    lappend branch_cells(gates) $cell
+    continue
+  }
+  set on_tree [expr {[info exists owner($name)] && $owner($name) eq "clock_tree"}]
+  set is_register [regexp {DFF|^SDF|^DHL|^DLL} $lib_name]
+  if {!$on_tree && !$is_register} {
+    continue
+  }
+  set source [clock_source $cell]
+  if {$source eq "gate"} {
+    set branch [expr {$on_tree ? "below_gates" : "registers_gated"}]
+  } elseif {$source eq "port:clk"} {
+    set branch [expr {$on_tree ? "trunk_clk" : "registers_full_rate"}]
+  } elseif {$source eq "port:ring_clk"} {
+    set branch [expr {$on_tree ? "trunk_ring_clk" : "registers_ring_clk"}]
+  } else {
+    set branch other_clock
+  }
+  lappend branch_cells($branch) $cell
+}
+
+# SRAM clock pins, whose load is part of the trunk's switching power
+set macro_clock_pins {}
+foreach cell [get_cells *] {
+  set lib_cell [get_lib_cells -of_objects $cell]
+  if {$lib_cell eq "" || $lib_cell eq "NULL" || [get_name $lib_cell] ni $macro_names} {
+    continue
+  }
+  set pins [get_pins -of_objects $cell -filter "direction==input"]
+  set clock_pins [lmap pin $pins {expr {[get_property $pin clocks] ne "" ? $pin : [continue]}}]
+  if {[llength $clock_pins] == 0} {
+    power_error "no clock reaches SRAM [get_full_name $cell]"
+  }
+  foreach pin $clock_pins {
+    set lib_pin [get_lib_pins "[get_name $lib_cell]/[get_property $pin lib_pin_name]"]
+    lappend macro_clock_pins $pin
+    set macro_pin_farad([get_full_name $pin]) [sta::capacitance_ui_sta [get_property $lib_pin capacitance]]
+  }
+}
+
 # Clock port nets
 # Until the clock tree is built, each clock port drives the register and gate clock pins
 # directly, and report_power counts no driver for such a net. Its switching power stands in
@@ -150,7 +291,6 @@ foreach clock [all_clocks] {
 set vcd_scope power_harness/tb/dut
 array set channels {workload 16 four 4 idle 0}
 array set limits {workload {} four 0.35 idle 0.15}
-set breakdown_workload idle
 set min_annotated 0.95
 set scene [sta::cmd_scene]
 
@@ -209,23 +349,41 @@ foreach workload $workloads {
   }
   set cell_mw($workload) [expr {$cell_mw($workload) + $port_net_mw($workload)}]
 
-  if {$workload eq $breakdown_workload} {
-    set breakdown_sum 0.0
-    foreach group $groups {
-      set group_w 0.0
-      foreach cell $group_cells($group) {
-        set group_w [expr {$group_w + [lindex [sta::instance_power $cell $scene] 3]}]
-      }
-      set group_mw($group) [expr {1000.0 * $group_w}]
-      if {$group eq "clock_tree"} {
-        set group_mw($group) [expr {$group_mw($group) + $port_net_mw($workload)}]
-      }
-      set breakdown_sum [expr {$breakdown_sum + $group_mw($group)}]
+  # Every workload is broken down by unit and by clock branch
+  array unset cell_power
+  foreach cell $cells {
+    set cell_power([get_full_name $cell]) [lindex [sta::instance_power $cell $scene] 3]
+  }
+  set breakdown_sum 0.0
+  foreach group $groups {
+    set group_w 0.0
+    foreach cell $group_cells($group) {
+      set group_w [expr {$group_w + $cell_power([get_full_name $cell])}]
     }
-    if {abs($breakdown_sum - $cell_mw($workload)) > 0.01 * $cell_mw($workload)} {
-      power_error [format "the units add up to %.4f mW, the report to %.4f mW" \
-        $breakdown_sum $cell_mw($workload)]
+    set group_mw($workload,$group) [expr {1000.0 * $group_w}]
+    if {$group eq "clock_tree"} {
+      set group_mw($workload,$group) [expr {$group_mw($workload,$group) + $port_net_mw($workload)}]
     }
+    set breakdown_sum [expr {$breakdown_sum + $group_mw($workload,$group)}]
+  }
+  if {abs($breakdown_sum - $cell_mw($workload)) > 0.01 * $cell_mw($workload)} {
+    power_error [format "%s: the units add up to %.4f mW, the report to %.4f mW" $workload \
+      $breakdown_sum $cell_mw($workload)]
+  }
+  set group_mw($workload,total) $breakdown_sum
+  foreach branch $branches {
+    set branch_w 0.0
+    foreach cell $branch_cells($branch) {
+      set branch_w [expr {$branch_w + $cell_power([get_full_name $cell])}]
+    }
+    set branch_mw($workload,$branch) [expr {1000.0 * $branch_w}]
+  }
+  set macro_pin_mw($workload) 0.0
+  foreach pin $macro_clock_pins {
+    set density [lindex [get_property $pin activity] 0]
+    set capacitance $macro_pin_farad([get_full_name $pin])
+    set macro_pin_mw($workload) [expr {$macro_pin_mw($workload) \
+      + 1000.0 * 0.5 * $capacitance * $supply_v * $supply_v * $density}]
   }
 }
 
@@ -257,15 +415,39 @@ puts $fp [format "Totals include the clock port nets (%s): %s mW." \
   [join [lmap port $clock_ports {get_full_name $port}] ", "] \
   [join [lmap workload $workloads {format "%s %.4f" $workload $port_net_mw($workload)}] ", "]]
 puts $fp ""
-puts $fp "Breakdown of $breakdown_workload by unit"
+puts $fp "Power by unit in mW"
 puts $fp ""
-puts $fp [format "%-16s %6s %9s %7s" unit cells power_mW share]
-foreach group $groups {
-  puts $fp [format "%-16s %6d %9.4f %6.1f%%" [string map {_tree " tree"} $group] \
-    [llength $group_cells($group)] $group_mw($group) \
-    [expr {100.0 * $group_mw($group) / $cell_mw($breakdown_workload)}]]
+puts $fp [format "%-16s %6s %9s %9s %9s %7s" unit cells {*}$workloads "idle share"]
+foreach group [concat $groups total] {
+  if {$group eq "total"} {
+    set count [llength $cells]
+  } else {
+    set count [llength $group_cells($group)]
+  }
+  puts $fp [format "%-16s %6d %9.4f %9.4f %9.4f %6.1f%%" [string map {_tree " tree"} $group] $count \
+    {*}[lmap workload $workloads {set group_mw($workload,$group)}] \
+    [expr {100.0 * $group_mw(idle,$group) / $cell_mw(idle)}]]
 }
-puts $fp [format "%-16s %6d %9.4f %6.1f%%" total [llength $cells] $breakdown_sum 100.0]
+puts $fp ""
+puts $fp "Clock network by branch in mW (cells of every unit and of the clock tree)"
+puts $fp ""
+array set branch_titles {
+  trunk_clk           "clk tree above the gates"
+  trunk_ring_clk      "ring_clk tree"
+  gates               "clock gates"
+  below_gates         "clk tree below the gates"
+  registers_full_rate "registers on clk, ungated"
+  registers_ring_clk  "registers on ring_clk"
+  registers_gated     "registers below gates"
+  other_clock         "clock cells not traced"
+}
+puts $fp [format "%-30s %6s %9s %9s %9s" branch cells {*}$workloads]
+foreach branch $branches {
+  puts $fp [format "%-30s %6d %9.4f %9.4f %9.4f" $branch_titles($branch) [llength $branch_cells($branch)] \
+    {*}[lmap workload $workloads {set branch_mw($workload,$branch)}]]
+}
+puts $fp [format "%-30s %6d %9.4f %9.4f %9.4f" "SRAM clock pins (in the trunk)" [llength $macro_clock_pins] \
+  {*}[lmap workload $workloads {set macro_pin_mw($workload)}]]
 close $fp
 
 set fp [open $result_file]
