@@ -10,7 +10,12 @@ found R19 and the accumulate timing noted in R18's row, and otherwise no fault
 in bit-exactness (2^31 cases in a model, plus simulation), idle power, the
 wording of the requirements or the wire count under the M7 reservation. R20
 was found after RTL freeze while the testbench's random run was written, and
-changed the RTL. Every finding below has a fix in the specification, except
+changed the RTL. R21 to R25 come from an independent review of the power
+change of release 1.2 (gates in front of the datapath's gates, and gated
+control register groups), which found no enable narrower than its registers'
+write conditions and no edge added or lost by the second gating level. The
+tree stage then confirmed R22, and the change was redrawn with one gating
+level. Every finding below has a fix in the specification, except
 R12, which narrows a range instead.
 
 Tests are the twelve runs of the top-level testbench (workload, idle, four,
@@ -260,3 +265,64 @@ and swap registers, and a totals bank's read data gate held open.
      - passed (bench, RTL). On the RTL before the change the config run
        fails with one error for each of the 7 commits in the start cycle.
        The random run does not reach the window (400 seeds pass on both).
+   * - R21
+     - medium
+     - Gates in front of the tap array's 89 gates alone cut little of the
+       full-rate trunk. Of release 1.1's 243 trunk buffers only 34 serve
+       datapath gates alone, and the tap array's ``lane_valid`` and the
+       rotator's valid, first and last flags, which sit among the taps, stay
+       on the trunk, so it still reaches the middle of the array.
+     - The tap array has one gate for all lane sum registers and one for all
+       accumulators (every tap had the same two enables), and the rotator's
+       flag pipeline has a gate of its own. The sequencer and shadow groups
+       are gated too. The saving is judged by the power script's trunk
+       branch on the built tree.
+     - power script on the tree stage and on the finished block, branch
+       "clk tree above the gates" at idle against release 1.1; lockstep
+       check
+     - open
+   * - R22
+     - medium
+     - A gate in front of other gates adds its delay to every branch below
+       it. With such gates on the tap array, the generator and the rotator,
+       the tree stage measured a clk skew of 133.6 ps at SS against 57.1 ps
+       for release 1.1 at the same stage, and 136.8 ps with the generator at
+       one level, and the padding that balanced it raised 16-channel power.
+     - No gate is placed in front of another. The tap array's per-tap gates
+       become two array gates with the same enables, so every gated branch
+       keeps one gate delay.
+     - tree stage: clock arrival min, mean and max and skew against release
+       1.1, hold cells by class against 2,854
+     - open
+   * - R23
+     - medium
+     - The tree stage pads every gate output. With a gate and a gate below it
+       padded in the same pass, both buffers overshoot the ceiling and both
+       come out again, so a branch ends up to 45 ps short of the ceiling.
+     - No gate drives another gate (R22), so each branch has one pad point.
+     - tree stage report: padding buffers behind gates and the arrival
+       spread
+     - open
+   * - R24
+     - minor
+     - The specification said every gate enable is a registered busy term of
+       its own unit. Several new enables are decoded in the same cycle (the
+       idle state and ``block_held`` in the sequencer, the counters' limits,
+       the shadow's write decode), and a unit gate's enable collects terms
+       launched in other units.
+     - The rule now says that an enable is registered or decoded in the same
+       cycle from registers of its own clock domain, and that a unit gate's
+       enable is the OR of the enables behind it.
+     - enable setup at the gates in sign-off's timing
+     - open
+   * - R25
+     - minor
+     - The sequencer's gated groups could be read so as to put
+       ``epoch_start`` behind the channel gate, where it would never rise,
+       or ``awaiting_close`` behind the block gate, which would stop the
+       sequencer for good once an epoch ends.
+     - The specification names every gated register and the registers that
+       stay on the free clock, with the reason.
+     - lockstep check, all twelve bench runs
+     - open
+

@@ -211,10 +211,11 @@ Taps and sidebands
 ------------------
 
 Every tap forms the rotation of each lane from its broadcast products, adds
-the two lanes and registers the result in an 11-bit lane sum register with a
-clock gate of its own. In the next cycle it adds the lane sum into its 20-bit
+the two lanes and registers the result in an 11-bit lane sum register. In
+the next cycle it adds the lane sum into its 20-bit
 I and Q accumulators, or loads it on the first pair of a burst, so the
-accumulate stage is only the 20-bit add with clear. A negation is an inversion
+accumulate stage is only the 20-bit add with clear. All lane sum registers
+share one clock gate and all accumulators another (see `Power`_). A negation is an inversion
 in the tap plus a carry into the lane adder. A fine tap receives k/2 for each
 lane and only swaps 7I and 7Q and applies the sign. A sideband correlator
 receives the full 3-bit index and selects from all four products. Both rules
@@ -1040,8 +1041,34 @@ may switch. Everything else sits
 behind a clock gate (``clock_gate``, an ``ICGx1_ASAP7_75t_R``), and a gated
 register holds its value, so the broadcast nets, the tap selects and the shape
 unit's operands stop switching without extra isolation logic. Each gate's
-enable is a registered busy term of its own unit, ORed with the unit's reset,
-so work that runs after a burst (drain, swap, readout) keeps its clock.
+enable is a busy term of its own unit, registered or decoded in the same
+cycle from registers of the unit's clock domain, and ORed with the unit's
+reset, so work that runs after a burst (drain, swap, readout) keeps its
+clock.
+
+Gating never changes what a register holds. A gate's enable is high in every
+cycle in which a register below it is written in the ungated design, so the
+enable may be wider than the write condition but never narrower. Where a gate
+covers a group of control registers (the sequencer and the shadow groups in
+the table below), its enable is the union of the write conditions of the
+group, taken from the same signals that drive the registers.
+
+The clock trunk up to the gates runs at the full rate in every workload, so
+every sink on it costs power even at idle, and the trunk is carried to every
+place where a gate or an ungated register sits. The tap array therefore has
+one gate for all lane sum registers and one for all accumulators, because
+every tap registers its lane sum and accumulates in the same cycles. Below them the tree spreads over the array,
+and it stops whenever no burst runs. The rotator's valid, first and last
+flags, which drive every tap and so sit among them, have a gate of their own,
+enabled by the valid bits of the flag pipeline and the flag input. A first
+or last flag is only ever set together with its stage's valid bit (the
+sequencer raises ``pair_first`` and ``pair_last`` only inside
+``pair_valid``), so with the gate closed every flag is 0 and stays 0. Only
+the array's local reset and ``lane_valid`` registers stay on the trunk
+there.
+
+No gate is placed in front of another, so every gated branch has one gate
+delay and the tree stage balances gated and ungated branches as before.
 
 .. list-table::
    :header-rows: 1
@@ -1049,10 +1076,12 @@ so work that runs after a burst (drain, swap, readout) keeps its clock.
 
    * - Gated registers
      - Enable
-   * - Each tap's lane sum register
+   * - Every tap's lane sum registers, one gate for the array
      - lane valid (the select line shifted in the cycle before)
-   * - Each tap's accumulators
-     - accumulate valid of the tap (accumulating or loading)
+   * - Every tap's accumulators, one gate for the array
+     - accumulate valid (accumulating or loading)
+   * - Rotator flag pipeline (valid, first and last of three stages)
+     - sample valid from the wipe-off, or any stage's valid bit
    * - Rotation products, each of the two fine broadcast copies, the
        sideband copy
      - valid bit of the stage before
@@ -1080,8 +1109,29 @@ so work that runs after a burst (drain, swap, readout) keeps its clock.
      - access taken
    * - Status word to the ring
      - word being loaded
+   * - Sequencer block and epoch registers (``next_block``,
+       ``current_block``, ``active``, ``block_index``, ``epoch_running``,
+       ``epoch_mask``, ``epoch_number``, ``epoch_count``, ``release_block``)
+     - a ready block being taken in the idle state, or the finish state
+   * - Sequencer channel registers (``step``, ``channel``, ``remaining``,
+       ``channel_leading``, ``burst_channel``, ``burst_first``,
+       ``burst_last``)
+     - the block or burst state
+   * - Sequencer switch and burst figures
+     - accumulate valid, or either counter below its limit of 255
+   * - Shadow lobe weights
+     - a ring write to a weight register
+   * - Shadow access registers (ACCESS and ACCESS_DATA)
+     - a ring write to ACCESS or ACCESS_DATA, or a read result being taken
+   * - Shadow copy of the status word
+     - the status word being taken (synchronised request high, acknowledge
+       low)
 
-Control registers and all handshake registers are on ungated clocks. The test
+The other control registers and all handshake registers are on ungated clocks.
+In the sequencer these are ``sequence_state`` and ``awaiting_close``, which
+change in the idle state, and the one-cycle pulses ``epoch_start``,
+``epoch_end``, ``block_release`` and ``burst_capture``, which must fall again
+in the cycle after they rise. The test
 enable of every gate is ``scan_en``.
 
 
