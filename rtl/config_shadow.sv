@@ -10,6 +10,7 @@ module config_shadow #(
 ) (
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
+  input  logic                   scan_en,
 
   // Register access from the ring node
   input  logic [11:0]            register_address,
@@ -258,25 +259,43 @@ module config_shadow #(
   logic [15:0] drop_total_seen;
   logic [31:0] timing_seen;
 
+  logic        status_take;
+  logic        status_clk;
+
+  assign status_take = status_request_sync && !status_acknowledge;
+
   always_ff @(posedge ring_clk) begin
     if (!local_reset_n) begin
       status_acknowledge <= 1'b0;
+    end else if (status_take) begin
+      status_acknowledge <= 1'b1;
+    end else if (!status_request_sync) begin
+      status_acknowledge <= 1'b0;
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (status_take || !local_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!local_reset_n) begin
       epoch_count_seen   <= '0;
       start_epoch_seen   <= '0;
       epoch_irq_seen     <= 1'b0;
       overrun_total_seen <= '0;
       drop_total_seen    <= '0;
       timing_seen        <= '0;
-    end else if (status_request_sync && !status_acknowledge) begin
-      status_acknowledge <= 1'b1;
+    end else begin
       epoch_count_seen   <= status_epoch_count;
       start_epoch_seen   <= status_start_epoch;
       epoch_irq_seen     <= status_irq;
       overrun_total_seen <= status_overrun_total;
       drop_total_seen    <= status_drop_total;
       timing_seen        <= status_timing;
-    end else if (!status_request_sync) begin
-      status_acknowledge <= 1'b0;
     end
   end
 
@@ -333,7 +352,16 @@ module config_shadow #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (ring_clk),
+    .enable      ((register_write && is_weight) || !local_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
     for (int tap = 0; tap < FINE_TAPS; tap++) begin
       if (!local_reset_n) begin
         weight[tap] <= '0;
@@ -364,7 +392,17 @@ module config_shadow #(
   // Crossing: a read loads ACCESS_DATA from the sequencer's read register, which holds its
   // value from acc_done on, and access_refused is held with the acknowledge. Both are taken only
   // once the synchronised acknowledge is seen, under a max delay of one core period.
-  always_ff @(posedge ring_clk) begin
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (ring_clk),
+    .enable      ((access_complete && !core_lost && !access_write) || (register_write && (is_access || is_access_data))
+                  || !local_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!local_reset_n) begin
       access_write   <= 1'b0;
       access_address <= '0;

@@ -6,15 +6,13 @@
 // (INDEX_BITS = 2) does the same with index k/2 over the two products 7I and
 // 7Q, which is all a fine tap needs because its k is always even. Each
 // negation is an inversion plus a carry into the lane adder, and the lane sum
-// is registered so that the accumulate stage holds only the 20-bit add.
+// is registered so that the accumulate stage holds only the 20-bit add. The
+// lane sum and the accumulators run on the array's two gated clocks.
 module corr_tap #(
   parameter int INDEX_BITS = 3
 ) (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic                            scan_en,
-  input  logic                            lane_valid,
-  input  logic                            accumulate,
+  input  logic                            lane_clk,
+  input  logic                            tap_clk,
   input  logic                            first,
   input  logic [INDEX_BITS-1:0]           select0,
   input  logic [INDEX_BITS-1:0]           select1,
@@ -26,8 +24,6 @@ module corr_tap #(
 
   localparam int PRODUCTS = 2 ** (INDEX_BITS - 1);
 
-  logic                   lane_clk;
-  logic                   tap_clk;
   logic [INDEX_BITS-1:0]  select [2];
   logic [10*PRODUCTS-1:0] products [2];
   logic [INDEX_BITS-2:0]  index_i [2];
@@ -64,13 +60,6 @@ module corr_tap #(
   assign lane_total_i = {term_i[0][9], term_i[0]} + {term_i[1][9], term_i[1]} + 11'(negate_i[0]) + 11'(negate_i[1]);
   assign lane_total_q = {term_q[0][9], term_q[0]} + {term_q[1][9], term_q[1]} + 11'(negate_q[0]) + 11'(negate_q[1]);
 
-  clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (lane_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
-
   always_ff @(posedge lane_clk) begin
     lane_sum_i <= lane_total_i;
     lane_sum_q <= lane_total_q;
@@ -79,13 +68,6 @@ module corr_tap #(
   // Accumulate with load
   assign base_i = first ? 20'd0 : sum_i;
   assign base_q = first ? 20'd0 : sum_q;
-
-  clock_gate u_tap_gate (
-    .clk         (clk),
-    .enable      (accumulate || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (tap_clk)
-  );
 
   always_ff @(posedge tap_clk) begin
     sum_i <= base_i + {{9{lane_sum_i[10]}}, lane_sum_i};

@@ -564,6 +564,7 @@ module kirkbean_corr #(
   config_shadow #(.FINE_TAPS (FINE_TAPS)) u_config_shadow (
     .ring_clk              (ring_clk),
     .ring_rst_n            (ring_reset_n),
+    .scan_en               (scan_en),
     .register_address      (register_address),
     .register_write        (register_write),
     .register_write_data   (register_write_data),

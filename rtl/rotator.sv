@@ -27,6 +27,7 @@ module rotator (
   localparam int FINE_COPIES = 2;
 
   logic              unit_rst_n;
+  logic              flag_clk;
   logic              product_clk;
   logic              product_valid;
   logic              product_first;
@@ -46,7 +47,17 @@ module rotator (
   end
 
   // Burst flags
-  always_ff @(posedge clk) begin
+  // They sit among the taps, so they are gated to keep the full-rate clock out of the array.
+  // A first or last flag is set only with its valid bit, so with the gate closed every flag
+  // is 0 and stays 0.
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (wiped_valid || product_valid || broadcast_valid || accumulate_valid || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
     if (!unit_rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;

@@ -94,10 +94,32 @@ module sequencer (
 
   logic            unit_rst_n;
   logic            access_clk;
+  logic            block_clk;
+  logic            channel_clk;
+  logic            figures_clk;
+  logic            block_taken;
   sequence_state_t sequence_state;
   access_state_t   access_state;
 
-  // Block and epoch state
+  // Block and epoch state, with next values
+  sequence_state_t sequence_state_next;
+  logic [1:0]      next_block_next;
+  logic [1:0]      current_block_next;
+  logic            awaiting_close_next;
+  logic [15:0]     active_next;
+  logic [15:0]     remaining_next;
+  logic [15:0]     block_index_next;
+  logic [7:0]      step_next;
+  logic [3:0]      channel_next;
+  logic            channel_leading_next;
+  logic            epoch_running_next;
+  logic [15:0]     epoch_count_next;
+  logic [15:0]     epoch_mask_next;
+  logic [15:0]     epoch_number_next;
+  logic [1:0]      release_block_next;
+  logic            epoch_start_next;
+  logic            epoch_end_next;
+  logic            block_release_next;
   logic [1:0]      next_block;
   logic [1:0]      current_block;
   logic            awaiting_close;
@@ -140,100 +162,161 @@ module sequencer (
   assign block_first = block_index == 16'd0;
   assign block_last = block_index == last_block_index;
 
-  // Block and channel sequence
-  always_ff @(posedge clk) begin
-    if (!unit_rst_n) begin
-      sequence_state <= SEQUENCE_IDLE;
-      next_block <= 2'd0;
-      current_block <= 2'd0;
-      awaiting_close <= 1'b0;
-      active <= 16'd0;
-      remaining <= 16'd0;
-      block_index <= 16'd0;
-      step <= STEP_TAIL;
-      channel <= 4'd0;
-      channel_leading <= 1'b0;
-      epoch_start <= 1'b0;
-      epoch_running <= 1'b0;
-      epoch_count <= 16'd0;
-      epoch_end <= 1'b0;
-      epoch_mask <= 16'd0;
-      epoch_number <= 16'd0;
-      block_release <= 1'b0;
-      release_block <= 2'd0;
-    end else begin
-      epoch_start <= 1'b0;
-      epoch_end <= 1'b0;
-      block_release <= 1'b0;
+  // Block and channel sequence, next state
+  always_comb begin
+    sequence_state_next = sequence_state;
+    next_block_next = next_block;
+    current_block_next = current_block;
+    awaiting_close_next = awaiting_close;
+    active_next = active;
+    remaining_next = remaining;
+    block_index_next = block_index;
+    step_next = step;
+    channel_next = channel;
+    channel_leading_next = channel_leading;
+    epoch_running_next = epoch_running;
+    epoch_count_next = epoch_count;
+    epoch_mask_next = epoch_mask;
+    epoch_number_next = epoch_number;
+    release_block_next = release_block;
+    epoch_start_next = 1'b0;
+    epoch_end_next = 1'b0;
+    block_release_next = 1'b0;
 
-      if (epoch_closed) begin
-        awaiting_close <= 1'b0;
+    if (epoch_closed) begin
+      awaiting_close_next = 1'b0;
+    end
+
+    case (sequence_state)
+      SEQUENCE_IDLE: begin
+        if (block_taken) begin
+          sequence_state_next = SEQUENCE_BLOCK;
+          current_block_next = next_block;
+          next_block_next = next_block + 2'd1;
+          if (epoch_running && !cfg_run) begin
+            epoch_running_next = 1'b0;
+            active_next = 16'd0;
+          end else if (epoch_running) begin
+            block_index_next = block_index + 16'd1;
+            active_next = active & cfg_enable;
+          end else if (cfg_run) begin
+            epoch_start_next = 1'b1;
+            epoch_running_next = 1'b1;
+            block_index_next = 16'd0;
+            active_next = cfg_enable;
+          end else begin
+            active_next = 16'd0;
+          end
+        end
       end
 
-      case (sequence_state)
-        SEQUENCE_IDLE: begin
-          if (block_held[next_block] && !awaiting_close) begin
-            sequence_state <= SEQUENCE_BLOCK;
-            current_block <= next_block;
-            next_block <= next_block + 2'd1;
-            if (epoch_running && !cfg_run) begin
-              epoch_running <= 1'b0;
-              active <= 16'd0;
-            end else if (epoch_running) begin
-              block_index <= block_index + 16'd1;
-              active <= active & cfg_enable;
-            end else if (cfg_run) begin
-              epoch_start <= 1'b1;
-              epoch_running <= 1'b1;
-              block_index <= 16'd0;
-              active <= cfg_enable;
-            end else begin
-              active <= 16'd0;
-            end
-          end
-        end
+      // A block without channels only runs the tail steps
+      SEQUENCE_BLOCK: begin
+        sequence_state_next = SEQUENCE_BURST;
+        channel_next = lowest_channel(active);
+        remaining_next = active & ~(16'd1 << lowest_channel(active));
+        channel_leading_next = 1'b1;
+        step_next = (active != 16'd0) ? 8'd0 : STEP_TAIL;
+      end
 
-        // A block without channels only runs the tail steps
-        SEQUENCE_BLOCK: begin
-          sequence_state <= SEQUENCE_BURST;
-          channel <= lowest_channel(active);
-          remaining <= active & ~(16'd1 << lowest_channel(active));
-          channel_leading <= 1'b1;
-          step <= (active != 16'd0) ? 8'd0 : STEP_TAIL;
+      SEQUENCE_BURST: begin
+        if (step == STEP_NEXT && remaining != 16'd0) begin
+          channel_next = lowest_channel(remaining);
+          remaining_next = remaining & ~(16'd1 << lowest_channel(remaining));
+          channel_leading_next = 1'b0;
+          step_next = 8'd0;
+        end else if (step == STEP_DONE) begin
+          sequence_state_next = SEQUENCE_FINISH;
+        end else begin
+          step_next = step + 8'd1;
         end
+      end
 
-        SEQUENCE_BURST: begin
-          if (step == STEP_NEXT && remaining != 16'd0) begin
-            channel <= lowest_channel(remaining);
-            remaining <= remaining & ~(16'd1 << lowest_channel(remaining));
-            channel_leading <= 1'b0;
-            step <= 8'd0;
-          end else if (step == STEP_DONE) begin
-            sequence_state <= SEQUENCE_FINISH;
-          end else begin
-            step <= step + 8'd1;
-          end
+      SEQUENCE_FINISH: begin
+        sequence_state_next = SEQUENCE_IDLE;
+        block_release_next = 1'b1;
+        release_block_next = current_block;
+        if (epoch_running && block_last) begin
+          epoch_end_next = 1'b1;
+          epoch_mask_next = active;
+          epoch_number_next = epoch_count;
+          epoch_count_next = epoch_count + 16'd1;
+          epoch_running_next = 1'b0;
+          awaiting_close_next = 1'b1;
         end
+      end
 
-        SEQUENCE_FINISH: begin
-          sequence_state <= SEQUENCE_IDLE;
-          block_release <= 1'b1;
-          release_block <= current_block;
-          if (epoch_running && block_last) begin
-            epoch_end <= 1'b1;
-            epoch_mask <= active;
-            epoch_number <= epoch_count;
-            epoch_count <= epoch_count + 16'd1;
-            epoch_running <= 1'b0;
-            awaiting_close <= 1'b1;
-          end
-        end
+      default: begin
+        sequence_state_next = SEQUENCE_IDLE;
+      end
+    endcase
 
-        default: begin
-          sequence_state <= SEQUENCE_IDLE;
-        end
-      endcase
+    if (!unit_rst_n) begin
+      sequence_state_next = SEQUENCE_IDLE;
+      next_block_next = 2'd0;
+      current_block_next = 2'd0;
+      awaiting_close_next = 1'b0;
+      active_next = 16'd0;
+      remaining_next = 16'd0;
+      block_index_next = 16'd0;
+      step_next = STEP_TAIL;
+      channel_next = 4'd0;
+      channel_leading_next = 1'b0;
+      epoch_start_next = 1'b0;
+      epoch_running_next = 1'b0;
+      epoch_count_next = 16'd0;
+      epoch_end_next = 1'b0;
+      epoch_mask_next = 16'd0;
+      epoch_number_next = 16'd0;
+      block_release_next = 1'b0;
+      release_block_next = 2'd0;
     end
+  end
+
+  assign block_taken = (sequence_state == SEQUENCE_IDLE) && block_held[next_block] && !awaiting_close;
+
+  // State and pulses, on the free clock
+  always_ff @(posedge clk) begin
+    sequence_state <= sequence_state_next;
+    awaiting_close <= awaiting_close_next;
+    epoch_start <= epoch_start_next;
+    epoch_end <= epoch_end_next;
+    block_release <= block_release_next;
+  end
+
+  // Block and epoch registers, written only when a block is taken or finished
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_taken || (sequence_state == SEQUENCE_FINISH) || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    next_block <= next_block_next;
+    current_block <= current_block_next;
+    active <= active_next;
+    block_index <= block_index_next;
+    epoch_running <= epoch_running_next;
+    epoch_count <= epoch_count_next;
+    epoch_mask <= epoch_mask_next;
+    epoch_number <= epoch_number_next;
+    release_block <= release_block_next;
+  end
+
+  // Channel registers, written only in the block and burst states
+  clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      ((sequence_state == SEQUENCE_BLOCK) || (sequence_state == SEQUENCE_BURST) || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
+    remaining <= remaining_next;
+    step <= step_next;
+    channel <= channel_next;
+    channel_leading <= channel_leading_next;
   end
 
   assign bursting = sequence_state == SEQUENCE_BURST;
@@ -274,16 +357,20 @@ module sequencer (
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       burst_capture <= 1'b0;
+    end else begin
+      burst_capture <= accumulate_valid && accumulate_last;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (!unit_rst_n) begin
       burst_channel <= 4'd0;
       burst_first <= 1'b0;
       burst_last <= 1'b0;
-    end else begin
-      burst_capture <= accumulate_valid && accumulate_last;
-      if (bursting && step == STEP_LAST_PAIR) begin
-        burst_channel <= channel;
-        burst_first <= block_first;
-        burst_last <= block_last;
-      end
+    end else if (bursting && step == STEP_LAST_PAIR) begin
+      burst_channel <= channel;
+      burst_first <= block_first;
+      burst_last <= block_last;
     end
   end
 
@@ -368,7 +455,15 @@ module sequencer (
   end
 
   // Switch and burst figures from the accumulate enables, within a block
-  always_ff @(posedge clk) begin
+  // The counters stop at 255, so with no burst running nothing here changes.
+  clock_gate u_figures_gate (
+    .clk         (clk),
+    .enable      (accumulate_valid || since_last != 8'hFF || since_first != 8'hFF || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (figures_clk)
+  );
+
+  always_ff @(posedge figures_clk) begin
     if (!unit_rst_n) begin
       since_last <= 8'hFF;
       since_first <= 8'hFF;

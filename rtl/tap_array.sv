@@ -28,6 +28,8 @@ module tap_array #(
 
   logic       unit_rst_n;
   logic       lane_valid;
+  logic       lane_clk;
+  logic       tap_clk;
   logic       select_clk;
   logic [1:0] select_line [FINE_TAPS+1];
   logic [2:0] sideband_select [8];
@@ -79,6 +81,23 @@ module tap_array #(
     end
   end
 
+  // Lane sum and accumulator clocks
+  // Every tap registers its lane sum and accumulates in the same cycles, so one gate for each
+  // serves the whole array, and the full-rate clock ends at these two gates.
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_valid || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (accumulate_valid || !unit_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
   // Taps, fine halves on broadcast copies 0 and 1, sidebands on copy 2
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
     localparam int INDEX_BITS = (tap < FINE_TAPS) ? 2 : 3;
@@ -97,11 +116,8 @@ module tap_array #(
     end
 
     corr_tap #(.INDEX_BITS (INDEX_BITS)) u_tap (
-      .clk        (clk),
-      .rst_n      (unit_rst_n),
-      .scan_en    (scan_en),
-      .lane_valid (lane_valid),
-      .accumulate (accumulate_valid),
+      .lane_clk   (lane_clk),
+      .tap_clk    (tap_clk),
       .first      (accumulate_first),
       .select0    (select0),
       .select1    (select1),
