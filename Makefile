@@ -144,13 +144,15 @@ views: $(BUILD)/final.odb $(BUILD)/final.gds
 check-views:
 	VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/check_views.log scripts/check_views.tcl
 
-# Standard-cell power at TT from gate-level runs of the bench
+# Standard-cell power at TT from gate-level runs of the bench, with the extraction when SPEF
+# names one and wire estimates from placement otherwise
 NETLIST ?= $(BUILD)/place.odb
+SPEF ?=
 POWER ?= build/power
 .PHONY: power
-power: $(NETLIST)
+power: $(NETLIST) $(SPEF)
 	scripts/power_sim.sh $(NETLIST) $(POWER)
-	NETLIST=$(NETLIST) POWER_DIR=$(POWER) $(OPENROAD) -log $(POWER)/power.log scripts/power.tcl
+	NETLIST=$(NETLIST) SPEF=$(SPEF) POWER_DIR=$(POWER) $(OPENROAD) -log $(POWER)/power.log scripts/power.tcl
 
 # Reference model and its test cases
 .PHONY: model-check cases
@@ -180,7 +182,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(SIGNOFF) --out build/signoff/full --record || status=1; \
 	$(MAKE) scan-sim NETLIST_DB=$(BUILD)/final.odb SCAN_SIM=build/scan_sim_final || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) power NETLIST=$(BUILD)/final.odb POWER=build/power_final || status=1; \
+	$(MAKE) power NETLIST=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef POWER=build/power_final || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) clock-arrival || status=1; \
 	exit $$status
@@ -192,20 +194,24 @@ clock-arrival:
 	mkdir -p build/clock_arrival
 	CLOCK_DIR=build/clock_arrival $(OPENROAD) -log build/clock_arrival/clock_arrival.log scripts/clock_arrival.tcl > /dev/null
 
-# The continuous-integration test: model, function checks, the flow through global
-# placement with its checks, and the early sign-off run on the placed database. The
-# function checks and the flow run side by side.
-ci: model-check xcheck
+# The continuous-integration test: model, reset and gating checks, function checks, the
+# flow through global placement with its checks, and the early sign-off run on the placed
+# database. The function checks and the flow run side by side.
+ci: model-check xcheck gating
 	$(MAKE) -j2 function flow-ci
 	$(MAKE) early
 
 # Scan shift simulation on a netlist from a placed or finished database
 NETLIST_DB ?= $(BUILD)/place.odb
 SCAN_SIM ?= build/scan_sim
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck gating
 scan-sim: $(NETLIST_DB)
 	scripts/scan_flush.sh $(NETLIST_DB) $(SCAN_SIM)
 
 # Four-state reset check of the RTL
 xcheck:
 	scripts/xcheck.sh rtl build/xcheck
+
+# Lockstep check of the clock gates against the release 1.1 units
+gating:
+	tests/gating/run.sh build/gating
