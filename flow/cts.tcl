@@ -351,9 +351,13 @@ proc register_latencies {} {
   return $latencies
 }
 
+# Arrival of clk at SS in ps, or an empty string on a pin that clk does not reach
 proc pin_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival clk ss]} {
+    return ""
+  }
   return [expr {1e12 * [dict get $arrival clk ss]}]
 }
 
@@ -406,7 +410,8 @@ set latencies [register_latencies]
 set floor [expr {[tcl::mathfunc::min {*}[dict values $latencies]] + 5.0}]
 set padding {}
 foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]]} {
+  # The ring clock's own delay buffers stay as the tree builder left them.
+  if {[string match delaybuf_* [$inst getName]] && [pin_arrival [$inst findITerm A]] ne ""} {
     set delay [expr {[pin_arrival [$inst getFirstOutput]] - [pin_arrival [$inst findITerm A]]}]
     lappend padding [list [$inst getName] $delay [registers_below [[$inst getFirstOutput] getNet]]]
   }

@@ -111,7 +111,9 @@ tee -quiet -append -file $report_file {report_checks -path_delay min -corner ff 
 tee -quiet -append -file $report_file {check_antennas}
 
 # Detailed route
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
+# The first passes' violations are kept, one report an iteration, to show where the router
+# struggles.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -save_guide_updates -verbose 1
 
 [odb::dbStringProperty_find $block flow_stage] setValue route
 write_db $build_dir/route.odb
