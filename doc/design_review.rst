@@ -15,7 +15,8 @@ change of release 1.2 (gates in front of the datapath's gates, and gated
 control register groups), which found no enable narrower than its registers'
 write conditions and no edge added or lost by the second gating level. The
 tree stage then confirmed R22, and the change was redrawn with one gating
-level. Every finding below has a fix in the specification, except
+level. R26 to R29 come from an independent review of the redrawn change, made
+on its tree stage. Every finding below has a fix in the specification, except
 R12, which narrows a range instead.
 
 Tests are the twelve runs of the top-level testbench (workload, idle, four,
@@ -308,11 +309,11 @@ and swap registers, and a totals bank's read data gate held open.
      - The specification said every gate enable is a registered busy term of
        its own unit. Several new enables are decoded in the same cycle (the
        idle state and ``block_held`` in the sequencer, the counters' limits,
-       the shadow's write decode), and a unit gate's enable collects terms
-       launched in other units.
+       the shadow's write decode), and the accumulator gate's enable starts in
+       the rotator.
      - The rule now says that an enable is registered or decoded in the same
-       cycle from registers of its own clock domain, and that a unit gate's
-       enable is the OR of the enables behind it.
+       cycle from registers of its clock domain, in its own unit or upstream
+       of it.
      - enable setup at the gates in sign-off's timing
      - open
    * - R25
@@ -324,5 +325,56 @@ and swap registers, and a totals bank's read data gate held open.
      - The specification names every gated register and the registers that
        stay on the free clock, with the reason.
      - lockstep check, all twelve bench runs
+     - open
+   * - R26
+     - high
+     - One gate now clocks every accumulator over the whole array, so its
+       clock pin sits above a tree of four to five levels and sees the clock
+       at 142.7 ps at SS instead of 264.5 ps. Its enable came from the
+       rotator's ``accumulate_valid``, 116 um away, through seven buffers and
+       a weak inverter, and had +31.5 ps at SS on the tree stage (release
+       1.1: +338.2 ps). If it fails, no tap accumulates.
+     - The tap array registers its own copy, ``accumulate_enable``, from the
+       rotator's ``accumulate_ahead`` (the stage before), on the free clock,
+       and its only load is the gate's enable, so it is placed beside the
+       gate. The lane sum gate already takes ``lane_valid`` the same way.
+     - lockstep check (``accumulate_enable`` equals the rotator's
+       ``accumulate_valid`` in every cycle); enable setup at the gate on the
+       tree stage and at sign-off
+     - open
+   * - R27
+     - medium
+     - A gate on the rotator's valid, first and last flags moved the launch
+       of ``accumulate_first`` onto a padded gated branch, 36 ps later, and
+       its path into the accumulators fell from +100.9 to +14.9 ps at SS on
+       the tree stage. Release 1.1 lost 70.8 ps on this path between the tree
+       stage and sign-off. The nine flags sit where the trunk goes anyway, so
+       the gate saved nine clock pins and no trunk.
+     - The flags stay on the free clock, as in release 1.1.
+     - setup from ``accumulate_first`` at SS on the tree stage and at
+       sign-off
+     - open
+   * - R28
+     - minor
+     - The Power text did not match the RTL. The flag gate depended on an
+       invariant between the first, last and valid flags that the stated
+       rule did not allow for, the accumulator gate's enable comes from
+       another unit, and R24 quoted a rule on gates in front of gates that
+       the plan no longer has.
+     - The flag gate is gone (R27), the rule allows enables from upstream
+       units of the same clock domain, and R24 is corrected.
+     - reading of the specification against the RTL
+     - open
+   * - R29
+     - minor
+     - Clocks and resets said each unit re-times the synchronised reset in a
+       register of its own, so the reset never crosses the die in one cycle.
+       Synthesis merges the identical registers into one flop
+       (``u_stream_out.unit_rst_n`` in release 1.1 as well), which feeds
+       every unit and every gate enable's reset term.
+     - The specification now describes one shared re-timing register whose
+       paths are timed like any other (+261 ps into the lane sum gate's
+       enable at the tree stage). The design is unchanged.
+     - sign-off timing of the reset register's paths
      - open
 

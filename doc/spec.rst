@@ -887,8 +887,11 @@ refusal decision.
 Each reset pin (``rst_n``, ``ring_rst_n``) is active low and goes to a
 ``reset_sync`` of its own domain, two flops with an asynchronous clear and
 D = 1. Below it every flop has a synchronous active-low reset, taken from a
-register in its unit that re-times the synchronised reset, so the reset never
-crosses the die in one cycle and units may leave reset one or two cycles apart.
+register in its unit that re-times the synchronised reset. The units' re-timing
+registers of one domain are identical, so synthesis merges them into one flop,
+and the reset leaves that flop and reaches every unit in the next cycle. Its
+paths are timed like any other register path (they had several hundred ps of
+slack at the tree stage).
 A clock gate's enable is ORed with its unit's reset, so gated registers see the
 reset edge. In scan mode the synchroniser is bypassed and the pin drives the
 reset tree directly.
@@ -1041,34 +1044,34 @@ may switch. Everything else sits
 behind a clock gate (``clock_gate``, an ``ICGx1_ASAP7_75t_R``), and a gated
 register holds its value, so the broadcast nets, the tap selects and the shape
 unit's operands stop switching without extra isolation logic. Each gate's
-enable is a busy term of its own unit, registered or decoded in the same
-cycle from registers of the unit's clock domain, and ORed with the unit's
-reset, so work that runs after a burst (drain, swap, readout) keeps its
-clock.
+enable is a busy term registered or decoded in the same cycle from registers
+of the clock domain, in its own unit or upstream of it, and ORed with the
+unit's reset, so work that runs after a burst (drain, swap, readout) keeps
+its clock.
 
 Gating never changes what a register holds. A gate's enable is high in every
-cycle in which a register below it is written in the ungated design, so the
-enable may be wider than the write condition but never narrower. Where a gate
+cycle in which a register below it would take a new value in the ungated
+design, so the enable may be wider than that but never narrower. Where a gate
 covers a group of control registers (the sequencer and the shadow groups in
-the table below), its enable is the union of the write conditions of the
-group, taken from the same signals that drive the registers.
+the table below), its enable is the union of the conditions under which the
+group's registers are written, taken from the same signals that drive them.
 
 The clock trunk up to the gates runs at the full rate in every workload, so
 every sink on it costs power even at idle, and the trunk is carried to every
 place where a gate or an ungated register sits. The tap array therefore has
 one gate for all lane sum registers and one for all accumulators, because
-every tap registers its lane sum and accumulates in the same cycles. Below them the tree spreads over the array,
-and it stops whenever no burst runs. The rotator's valid, first and last
-flags, which drive every tap and so sit among them, have a gate of their own,
-enabled by the valid bits of the flag pipeline and the flag input. A first
-or last flag is only ever set together with its stage's valid bit (the
-sequencer raises ``pair_first`` and ``pair_last`` only inside
-``pair_valid``), so with the gate closed every flag is 0 and stays 0. Only
-the array's local reset and ``lane_valid`` registers stay on the trunk
-there.
-
+every tap registers its lane sum and accumulates in the same cycles. Below
+them the tree spreads over the array, and it stops whenever no burst runs.
 No gate is placed in front of another, so every gated branch has one gate
 delay and the tree stage balances gated and ungated branches as before.
+
+A gate that drives a tree over the whole array sees the clock earlier than
+the registers below it, by the depth of that tree, so its enable has that
+much less time. Each of the two array gates therefore takes its enable from
+a register of the tap array on the free clock, which is placed beside the
+gate: ``lane_valid`` for the lane sum gate and ``accumulate_enable``, a copy
+of the rotator's ``accumulate_valid`` loaded from the same source one cycle
+earlier, for the accumulator gate.
 
 .. list-table::
    :header-rows: 1
@@ -1080,8 +1083,6 @@ delay and the tree stage balances gated and ungated branches as before.
      - lane valid (the select line shifted in the cycle before)
    * - Every tap's accumulators, one gate for the array
      - accumulate valid (accumulating or loading)
-   * - Rotator flag pipeline (valid, first and last of three stages)
-     - sample valid from the wipe-off, or any stage's valid bit
    * - Rotation products, each of the two fine broadcast copies, the
        sideband copy
      - valid bit of the stage before

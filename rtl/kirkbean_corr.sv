@@ -65,6 +65,7 @@ module kirkbean_corr #(
   logic [255:0]                store_word1;
   logic [255:0]                store_word2;
   logic                        accumulate_valid;
+  logic                        accumulate_ahead;
   logic                        accumulate_first;
   logic                        accumulate_last;
   logic                        burst_capture;
@@ -349,6 +350,7 @@ module kirkbean_corr #(
     .wiped_i1         (wiped_i1),
     .wiped_q1         (wiped_q1),
     .accumulate_valid (accumulate_valid),
+    .accumulate_ahead (accumulate_ahead),
     .accumulate_first (accumulate_first),
     .accumulate_last  (accumulate_last),
     .broadcast        (broadcast)
@@ -359,7 +361,7 @@ module kirkbean_corr #(
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .broadcast         (broadcast),
-    .accumulate_valid  (accumulate_valid),
+    .accumulate_ahead  (accumulate_ahead),
     .accumulate_first  (accumulate_first),
     .index_valid       (index_valid),
     .line_index        (line_index),

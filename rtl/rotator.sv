@@ -19,6 +19,7 @@ module rotator (
   input  logic [5:0]   wiped_i1,
   input  logic [5:0]   wiped_q1,
   output logic         accumulate_valid,
+  output logic         accumulate_ahead,
   output logic         accumulate_first,
   output logic         accumulate_last,
   output logic [159:0] broadcast
@@ -27,7 +28,6 @@ module rotator (
   localparam int FINE_COPIES = 2;
 
   logic              unit_rst_n;
-  logic              flag_clk;
   logic              product_clk;
   logic              product_valid;
   logic              product_first;
@@ -47,17 +47,7 @@ module rotator (
   end
 
   // Burst flags
-  // They sit among the taps, so they are gated to keep the full-rate clock out of the array.
-  // A first or last flag is set only with its valid bit, so with the gate closed every flag
-  // is 0 and stays 0.
-  clock_gate u_flag_gate (
-    .clk         (clk),
-    .enable      (wiped_valid || product_valid || broadcast_valid || accumulate_valid || !unit_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (flag_clk)
-  );
-
-  always_ff @(posedge flag_clk) begin
+  always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
@@ -138,5 +128,8 @@ module rotator (
   end
 
   assign broadcast[159:80] = sideband_register;
+
+  // The tap array registers its accumulator gate's enable from this, beside the gate
+  assign accumulate_ahead = broadcast_valid;
 
 endmodule

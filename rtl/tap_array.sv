@@ -13,7 +13,7 @@ module tap_array #(
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [159:0]                  broadcast,
-  input  logic                          accumulate_valid,
+  input  logic                          accumulate_ahead,
   input  logic                          accumulate_first,
   input  logic                          index_valid,
   input  logic [3:0]                    line_index,
@@ -28,6 +28,7 @@ module tap_array #(
 
   logic       unit_rst_n;
   logic       lane_valid;
+  logic       accumulate_enable;
   logic       lane_clk;
   logic       tap_clk;
   logic       select_clk;
@@ -45,6 +46,17 @@ module tap_array #(
       lane_valid <= 1'b0;
     end else begin
       lane_valid <= index_valid;
+    end
+  end
+
+  // Accumulator gate enable
+  // A copy of the rotator's accumulate valid, registered here so that it sits beside the gate.
+  // The gate's clock pin is ahead of the array's tree, so a long enable wire would not fit.
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      accumulate_enable <= 1'b0;
+    end else begin
+      accumulate_enable <= accumulate_ahead;
     end
   end
 
@@ -93,7 +105,7 @@ module tap_array #(
 
   clock_gate u_tap_gate (
     .clk         (clk),
-    .enable      (accumulate_valid || !unit_rst_n),
+    .enable      (accumulate_enable || !unit_rst_n),
     .test_enable (scan_en),
     .gated_clk   (tap_clk)
   );

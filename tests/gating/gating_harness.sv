@@ -41,7 +41,7 @@ module gating_harness;
     .rst_n             (tb.dut.u_tap_array.rst_n),
     .scan_en           (tb.dut.u_tap_array.scan_en),
     .broadcast         (tb.dut.u_tap_array.broadcast),
-    .accumulate_valid  (tb.dut.u_tap_array.accumulate_valid),
+    .accumulate_valid  (tb.dut.u_rotator.accumulate_valid),
     .accumulate_first  (tb.dut.u_tap_array.accumulate_first),
     .index_valid       (tb.dut.u_tap_array.index_valid),
     .line_index        (tb.dut.u_tap_array.line_index),
@@ -219,6 +219,7 @@ module gating_harness;
 
     // Rotator
     `GATING_CHECK("rotator", "accumulate_valid", ref_rotator.accumulate_valid, tb.dut.u_rotator.accumulate_valid)
+    `GATING_CHECK("tap_array", "accumulate_enable", ref_rotator.accumulate_valid, tb.dut.u_tap_array.accumulate_enable)
     `GATING_CHECK("rotator", "accumulate_first", ref_rotator.accumulate_first, tb.dut.u_rotator.accumulate_first)
     `GATING_CHECK("rotator", "accumulate_last", ref_rotator.accumulate_last, tb.dut.u_rotator.accumulate_last)
     `GATING_CHECK("rotator", "broadcast", ref_rotator.broadcast, tb.dut.u_rotator.broadcast)
@@ -399,7 +400,6 @@ module gating_harness;
   // Gate enable edges
   gating_edges u_lane_edges (.clk (tb.dut.clk), .enable (tb.dut.u_tap_array.u_lane_gate.enable));
   gating_edges u_tap_edges (.clk (tb.dut.clk), .enable (tb.dut.u_tap_array.u_tap_gate.enable));
-  gating_edges u_flag_edges (.clk (tb.dut.clk), .enable (tb.dut.u_rotator.u_flag_gate.enable));
   gating_edges u_block_edges (.clk (tb.dut.clk), .enable (tb.dut.u_sequencer.u_block_gate.enable));
   gating_edges u_channel_edges (.clk (tb.dut.clk), .enable (tb.dut.u_sequencer.u_channel_gate.enable));
   gating_edges u_figures_edges (.clk (tb.dut.clk), .enable (tb.dut.u_sequencer.u_figures_gate.enable));
@@ -474,8 +474,6 @@ module gating_harness;
     $display("GATING COVER lane_gate_fall %0d", u_lane_edges.falls);
     $display("GATING COVER tap_gate_rise %0d", u_tap_edges.rises);
     $display("GATING COVER tap_gate_fall %0d", u_tap_edges.falls);
-    $display("GATING COVER flag_gate_rise %0d", u_flag_edges.rises);
-    $display("GATING COVER flag_gate_fall %0d", u_flag_edges.falls);
     $display("GATING COVER block_gate_rise %0d", u_block_edges.rises);
     $display("GATING COVER block_gate_fall %0d", u_block_edges.falls);
     $display("GATING COVER channel_gate_rise %0d", u_channel_edges.rises);

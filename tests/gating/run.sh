@@ -48,8 +48,8 @@ harness=tests/gating/gating_harness.sv
 for name in $units; do
   while read -r direction port; do
     if [[ $direction == input ]]; then
-      grep -qE "\.$port\s+\(tb\.dut\.u_$name\.$port\)" "$harness" \
-        || fail "input $port of the reference $name is not driven from tb.dut.u_$name"
+      grep -qE "\.$port\s+\(tb\.dut\.u_\w+\.$port\)" "$harness" \
+        || fail "input $port of the reference $name is not driven from the same net in tb.dut"
     else
       grep -qE "ref_$name\.$port\b" "$harness" || fail "output $port of $name is not compared"
     fi
