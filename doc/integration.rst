@@ -455,38 +455,46 @@ at the sample RAM. The drop of the chip's grid up to the M9 pins adds to it, so
 of a 2% chip limit 0.54% (3.8 mV) is left for the top. The sign-off run puts
 the whole block with its macros at 41.34 mW at TT.
 
-.. list-table:: Standard-cell power at TT, power script (run route-13)
+.. list-table:: Standard-cell power at TT, power script, release 1.1 (run route-13)
    :header-rows: 1
 
    * - Load
      - Channels
-     - Power (mW)
-     - Share of full load
+     - Extracted (mW)
+     - Share
+     - From placement (mW)
+     - Share
      - Specification's limit
-     - Result
    * - full load
      - 16
+     - 25.99
+     - 100%
      - 24.51
      - 100%
      -
-     -
    * - four channels
      - 4
+     - 8.45
+     - 32.49%
      - 7.83
      - 31.95%
      - 35%
-     - met
    * - idle, samples flowing
      - 0
+     - 2.58
+     - 9.94%
      - 2.26
      - 9.22%
      - 15%
-     - met
 
 The power script runs the testbench on the finished netlist and reads the
-activity at TT with parasitics estimated from placement. Of the idle power,
-1.42 mW (63%) is in the clock tree; on route-3's block, where it
-was split by position, most of it was in the trunk above the clock gates.
+activity at TT. The release 1.1 hand-off quoted the figures with parasitics
+estimated from placement (right-hand columns). The script now reads the
+finished block's own extraction (``final.spef``), which is the basis from
+here on, and both bases are given once for comparison (run record "Power of
+release 1.1 on its own extraction"). Both ratios are within the limits on
+either basis. On extraction, 1.59 mW of the 2.58 mW idle power is in the
+clock trunk above the gates, which runs at the full rate in every workload.
 
 
 Scan
