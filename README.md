@@ -88,8 +88,10 @@ Open, each a row in [signoff/pending](signoff/pending):
   limits the count: most cells sit on register-to-register copies (a flop, one inverter
   and a flop, since the scan flops have only an inverted output), which give little delay
   beyond the 8 ps hold uncertainty and the derates at FF.
-- Mutants: 24 of 30 caught in the all-modules draw (route-13 and route-10; route-9's run
-  set tap 14's clock gate aside and counted 25), where 26 are needed. None of the
+- Mutants: 24 or 25 of 30 caught in the all-modules draw, where 26 are needed. The count
+  is 25 when the command sets mutant 0 (tap 14's clock gate held open) aside by its own rule
+  and redraws it, and 24 when it counts it as a survivor (route-13 and route-10 counted 24,
+  route-9 and a sign-off run from a clean clone of commit 8f73cac counted 25). None of the
   survivors changes a port in any cycle; the row gives the reason for each and the three
   recorded attempts.
 
