@@ -2,6 +2,38 @@
 Kirkbean-CORR release notes
 ===========================
 
+Release 1.2, in preparation
+===========================
+
+Release 1.2 keeps release 1.1's function, ``FINE_TAPS`` (40) and testbench,
+and cuts the power of the clock trunk, which runs at the full rate in every
+workload. It has not been built from a clean checkout or signed off yet, so
+nothing of it is released. The changes so far:
+
+- The power script reads the finished block's own extraction and stops on a
+  net without parasitics. On that basis release 1.1 draws 2.58 mW idle
+  (9.94%), 8.45 mW with four channels (32.49%) and 25.99 mW with 16, against
+  2.26, 7.83 and 24.51 mW on placement estimates (run record "Power of
+  release 1.1 on its own extraction"). The script also breaks every workload
+  down by unit and the clock network by branch.
+- The tap array's 88 per-tap gates, which all had the same two enables,
+  become two array gates, so the full-rate trunk no longer reaches every tap.
+  The sequencer's block, channel and figure registers and the configuration
+  shadow's weights, access registers and status copy are gated by the
+  conditions under which they are written. A lockstep check (``make
+  gating``, in CI) runs the twelve testbench runs with release 1.1's ungated
+  units beside the gated ones and compares every output and gated register
+  in every cycle.
+- A first attempt put a second gate in front of the datapath's gates. Its
+  tree stage doubled the clock skew (runs cts-g1 and cts-g2, record "Tree
+  trials with a second gating level") and it was dropped.
+
+Trial route-14 (the change before the fixes of design review rows R26 and
+R27) drew, on extraction, 24.15 mW with 16 channels, 7.22 mW with four
+(29.89%) and 1.56 mW idle (6.45%), which is 93%, 85% and 60% of release 1.1
+on the same basis. It has 3,035 hold cells against release 1.1's 2,854, and
+its wire ECO was stopped, so it is a measurement, not a release candidate.
+
 Release 1.1
 ===========
 

@@ -270,6 +270,36 @@ table.
      - 0
      - 10,020.3 (cell area, sign-off; 2,854 hold cells)
      - Thirteenth pass: release 1.1, built from a clean checkout
+   * - cts-g1
+     - uncommitted draft (second gating level on three units)
+     - tree stage
+     - 0.00 (tree stage)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a (clk skew 133.6 ps at SS)
+     - Tree trials with a second gating level
+   * - cts-g2
+     - uncommitted draft (second level on two units)
+     - tree stage
+     - 0.00 (tree stage)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a (clk skew 136.8 ps at SS)
+     - Tree trials with a second gating level
+   * - route-14
+     - 3b35685 (copy of the working tree)
+     - swaps after the one detailed route; wire ECO stopped, finish stage run for power
+     - +5.98 (swap stage's extraction)
+     - 0
+     - +3.00 (after the swaps)
+     - 0
+     - 0 (detailed route)
+     - 17,656 design area in the finish report (route-13: 17,621); 3,035 hold cells
+     - Fourteenth pass: one gating level, power on extraction
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
@@ -277,7 +307,8 @@ placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
 The power script's runs on route-13's finished block, with placement estimates
 and with the block's own extraction, are recorded in "Power of release 1.1 on
 its own extraction": on extraction idle is 2.58 mW (9.94%), four channels
-8.45 mW (32.49%) and 16 channels 25.99 mW.
+8.45 mW (32.49%) and 16 channels 25.99 mW. Run route-14's finished block gave
+1.56 mW (6.45%), 7.22 mW (29.89%) and 24.15 mW on the same basis.
 
 The scan shift simulation and the reset check of the RTL are recorded in "Scan
 shift simulation and reset unknown check": all 17 chains of the placed block at

@@ -20,7 +20,9 @@ clock's delay buffers as the tree builder placed them. Run cts-g2 followed an
 independent review of the change: it left the generator at one level,
 because its state gate sets the latest branch, moved the tap array's
 ``lane_valid`` and the rotator's flag pipeline behind their unit gates, and
-padded only gates that drive no other gate.
+padded only gates that drive no other gate (a change to the padding step
+that was not kept, since the redrawn change has no such gates). Neither
+draft's RTL was committed.
 
 .. list-table:: Tree stage against release 1.1 (route-13's tree stage), SS unless noted
    :header-rows: 1

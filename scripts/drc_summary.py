@@ -29,6 +29,7 @@ if not violations:
 # Placed cells, by 2 um bin of their origin
 units = 1000
 bins = collections.defaultdict(list)
+placed = collections.Counter()
 with open(def_path) as layout:
     text = layout.read()
 found = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -46,6 +47,7 @@ for entry in components.group(1).split(";"):
             continue
         x, y = int(x) / units, int(y) / units
         bins[(int(x // 2), int(y // 2))].append((name.replace("\\", ""), master, x, y))
+        placed[re.sub(r"_ASAP7_75t_\w+$", "", master)] += 1
 
 
 def nearest_cell(x, y):
@@ -99,6 +101,6 @@ for unit, count in by_unit.most_common(12):
 print("\nBy kind of the nearest cell")
 for name, count in by_class.most_common():
     print(f"  {name:22s} {count:6d} {100.0 * count / total:5.1f}%")
-print("\nBy master of the nearest cell, the ten most common")
+print("\nBy master of the nearest cell, the ten most common, with violations per 100 placed cells")
 for master, count in by_master.most_common(10):
-    print(f"  {master:22s} {count:6d} {100.0 * count / total:5.1f}%")
+    print(f"  {master:22s} {count:6d} {100.0 * count / total:5.1f}% {100.0 * count / placed[master]:6.1f} of {placed[master]}")

@@ -18,6 +18,13 @@ commit a8a1575 (run route-8), stays buildable from that commit. What changed is 
 [Kirkbean-CORR integration notes](doc/integration.rst), and the misses in
 [signoff/pending](signoff/pending).
 
+Release 1.2, in preparation, cuts the power of the full-rate clock trunk. The power
+script now reads the finished block's own extraction, on which release 1.1 draws 2.58 mW
+idle, 8.45 mW with four channels and 25.99 mW with 16. Trial run route-14 (commit
+3b35685's RTL and flow) drew 1.56, 7.22 and 24.15 mW on the same basis (60%, 85% and 93%
+of release 1.1), with more hold cells (3,035) and less setup margin; it is a measurement,
+not a release candidate. The notes on it are in the release notes and the run records.
+
 ![Routed layout (run route-13)](runs/final.png)
 
 The finished block of release 1.1 (run route-13), 221.5 x 158.2 um: the sample RAM on the
@@ -123,10 +130,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-check, the four-state reset check in Icarus, the sign-off command's function checks (lock, design,
+It runs the model's self-check, the four-state reset check in Icarus, the lockstep check of
+the clock gates (`make gating`: the twelve testbench runs in Verilator with release 1.1's
+ungated units beside the gated ones, every output and gated register compared in every
+cycle), the sign-off command's function checks (lock, design,
 bench, mutants, coverage), the flow through global placement with its constraint, macro,
 supply and floorplan checks in both modes, and `signoff run --early` on the placed
-database. On a clean clone of commit 89f835e, alone on this machine's 15 cores, it took 16 min 3 s.
+database. On a clean clone of commit 62016fc, beside a detailed route at 11 threads, it
+took 19 min 4 s (16 min 3 s alone on commit 89f835e).
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`, `cts`,
 `route`, `eco-swap`, `eco`, `finish` (each restarts from the stage whose inputs changed;
@@ -136,8 +147,9 @@ Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place`
 and otherwise passes the swapped block through), `make views` (the hand-off views in build/views: Liberty at SS, TT and FF with the block's derates, late and early, LEF
 abstract, netlist, SPEF, GDS, the constraints of both modes and a manifest),
 `make check-views` (reads the views back against the finished layout and its own timing),
-`make check-floorplan`, `make power NETLIST=build/flow/final.odb` (the power script: idle,
-four and 16 channels at TT from gate-level runs of the bench), `make scan-sim
+`make check-floorplan`, `make power NETLIST=build/flow/final.odb SPEF=build/flow/final.spef`
+(the power script: idle, four and 16 channels at TT from gate-level runs of the bench, by
+unit and by clock branch, on the block's extraction; without SPEF on placement estimates), `make scan-sim
 NETLIST_DB=build/flow/final.odb` (the scan shift simulation of every chain),
 `make clock-arrival` (clock arrival and skew over every register and macro clock pin of
 the finished block), `make xcheck` (the four-state reset check of the RTL in Icarus),
@@ -171,9 +183,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. No kit file is copied into the reposit
 | tests/cases/ | test cases written by the model (generated, do not edit) |
 | tests/power/ | the harness that dumps activity for the power script |
 | tests/scan/, tests/xcheck/ | the benches of the scan shift simulation and the reset check |
+| tests/gating/ | the lockstep check of the clock gates against release 1.1's units |
 | constraints/ | the SDC for both modes |
 | flow/ | the Yosys and OpenROAD scripts, one per stage |
-| scripts/ | the floorplan check, the power script, the scan shift simulation and the reset check |
+| scripts/ | the floorplan check, the power script, the scan shift simulation, the reset check and the router's DRC summary |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes, release notes |
 | runs/ | run table, run records and the layout picture |
