@@ -31,8 +31,9 @@ nothing of it is released. The changes so far:
 Trial route-14 (the change before the fixes of design review rows R26 and
 R27) drew, on extraction, 24.15 mW with 16 channels, 7.22 mW with four
 (29.89%) and 1.56 mW idle (6.45%), which is 93%, 85% and 60% of release 1.1
-on the same basis. It has 3,035 hold cells against release 1.1's 2,854, and
-its wire ECO was stopped, so it is a measurement, not a release candidate.
+on the same basis. It has 3,035 hold cells against release 1.1's 2,854 and a clk
+skew of 102.0 ps at SS against 67.0 ps, and its wire ECO was stopped, so it
+is a measurement, not a release candidate.
 
 Release 1.1
 ===========

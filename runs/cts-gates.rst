@@ -96,3 +96,36 @@ and one for all accumulators, so the trunk reaches the array at those two
 gates and the tree below them spreads over the array, stopping whenever no
 burst runs. The rotator's flags get a gate of their own beside the others,
 and the generator stays as in release 1.1.
+
+Run cts-g3 is the tree stage of commit 4afe45a, which adds the fixes of the
+review of the redrawn change (design review rows R26 and R27) to route-14's
+RTL, built from a clean clone at 4 threads. Its figures at SS, against
+route-14's tree stage:
+
+.. list-table:: Tree stage, route-14 and cts-g3
+   :header-rows: 1
+
+   * - figure
+     - route-14 (3b35685)
+     - cts-g3 (4afe45a)
+   * - clk arrival min, mean, max (ps)
+     - 369.1, 415.0, 435.4
+     - 364.9, 411.0, 442.0
+   * - skew at SS and FF (ps)
+     - 66.3 and 39.2
+     - 77.1 and 54.3
+   * - padding behind gates, hold cells added
+     - 36 and 2,008
+     - 93 and 2,146
+   * - accumulator gate enable, setup (ps)
+     - +31.5
+     - +333.0
+   * - from ``accumulate_first`` into the accumulators, setup (ps)
+     - +14.9
+     - +29.7
+
+The accumulator gate's enable is safe again. The ``accumulate_first`` path
+gained 15 ps but stays the tightest of the array, and the skew rose by 11 ps
+with the flags back on the free clock, so the hold cells and the skew remain
+open for the release build.
+

@@ -226,5 +226,18 @@ logic 111 (2), other inputs 47 (45), scan hops 746 (717) and scan inputs 17
 doubled (1,028 against 547), and the growth is on flop-to-flop paths, where
 the array's two deep trees now meet the registers around them. Setup after
 the swaps is +5.98 ps at SS against +28.68 ps, and 24 slew misses were left
-for the wire ECO. These, and the review's R26 and R27, are the next work
+for the wire ECO.
+
+The clock arrival script on the finished block (with the ECO stopped) gives::
+
+    clock     corner registers     min    mean     max   skew   macros     min     max
+    clk       ss         11598   360.8   390.8   462.7  102.0        7   380.4   396.3
+    clk       ff         11598   214.2   236.3   301.1   87.0        7   227.0   240.0
+    ring_clk  ss           846   202.4   220.9   244.3   41.9
+
+The clk skew grew from 66.3 ps at the tree stage to 102.0 ps at SS after
+routing (route-13: 67.0 ps), because the latest arrival rose to 462.7 ps
+while the mean fell. Which branch carries it has not been traced yet; the
+two array trees, with about 970 and 1,760 sinks over the whole array, are
+the first suspects, since they are the only branches that changed shape. These, and the review's R26 and R27, are the next work
 before release 1.2 is built.

@@ -22,8 +22,8 @@ Release 1.2, in preparation, cuts the power of the full-rate clock trunk. The po
 script now reads the finished block's own extraction, on which release 1.1 draws 2.58 mW
 idle, 8.45 mW with four channels and 25.99 mW with 16. Trial run route-14 (commit
 3b35685's RTL and flow) drew 1.56, 7.22 and 24.15 mW on the same basis (60%, 85% and 93%
-of release 1.1), with more hold cells (3,035) and less setup margin; it is a measurement,
-not a release candidate. The notes on it are in the release notes and the run records.
+of release 1.1), with more hold cells (3,035), a clk skew of 102.0 ps against 67.0 and
+less setup margin; it is a measurement, not a release candidate. The notes on it are in the release notes and the run records.
 
 ![Routed layout (run route-13)](runs/final.png)
 
