@@ -237,7 +237,12 @@ The clock arrival script on the finished block (with the ECO stopped) gives::
 
 The clk skew grew from 66.3 ps at the tree stage to 102.0 ps at SS after
 routing (route-13: 67.0 ps), because the latest arrival rose to 462.7 ps
-while the mean fell. Which branch carries it has not been traced yet; the
-two array trees, with about 970 and 1,760 sinks over the whole array, are
-the first suspects, since they are the only branches that changed shape. These, and the review's R26 and R27, are the next work
+while the mean fell. A listing of the arrivals at SS on the same extraction
+puts the latest on one branch, the generator's secondary code registers
+behind its code gate (``secondary_a`` and ``secondary_b``, 457.6 to 462.7
+ps), with 116 generator and 57 sequencer registers above 430 ps. The array's
+registers are not among them. The earliest are configuration copies in
+``config_core`` and the state RAM's registers, at 360.8 to 364 ps. So the
+skew comes from a late gated branch in the generator after routing, not
+from the array trees. These, and the review's R26 and R27, are the next work
 before release 1.2 is built.
