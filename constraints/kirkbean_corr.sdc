@@ -173,8 +173,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to $sync_first(clk)
 set_max_delay 977.5 -ignore_clock_latency -from [get_clocks clk] -to $sync_first(ring_clk)
 set_false_path -hold -from [get_clocks clk] -to $sync_first(ring_clk)
 
-# Handshake data is stable for at least two capture cycles before its request is seen, so the
-# path is held to one core period and has no hold check.
+# Handshake data is stable for at least two capture cycles before its request or acknowledge is
+# seen, and it holds until the other side has taken it, through a reset of either side. The
+# path is therefore held to one core period and has no hold check.
 foreach {launch pattern} $handshake_data {
   set handshake_pins [get_pins -of_objects [get_cells -hierarchical $pattern] -filter "lib_pin_name == D"]
   set_max_delay 977.5 -ignore_clock_latency -from [get_clocks $launch] -to $handshake_pins

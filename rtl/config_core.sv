@@ -312,7 +312,6 @@ module config_core #(
     if (!local_reset_n) begin
       acc_valid          <= 1'b0;
       access_acknowledge <= 1'b0;
-      access_refused     <= 1'b0;
     end else begin
       if (access_begin) begin
         acc_valid <= 1'b1;
@@ -322,10 +321,17 @@ module config_core #(
 
       if (acc_valid && acc_done) begin
         access_acknowledge <= 1'b1;
-        access_refused     <= acc_error;
       end else if (!access_request_sync) begin
         access_acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The refusal has no reset. The ring may still take it on its late copy of an acknowledge
+  // that our reset has already dropped, so it must hold until the next access ends.
+  always_ff @(posedge clk) begin
+    if (acc_valid && acc_done) begin
+      access_refused <= acc_error;
     end
   end
 
@@ -344,10 +350,12 @@ module config_core #(
 
   // Status word
   // The word is loaded when both request and acknowledge are low and held until the ring has
-  // acknowledged it.
+  // acknowledged it. It is not loaded in reset or before core_alive rises: the ring may still
+  // take the word on its late copy of a request that our reset dropped, and core_alive rises
+  // only after the ring has seen the reset, when that copy is low.
   logic status_clk;
 
-  assign status_load = !status_request && !status_acknowledge_sync;
+  assign status_load = core_alive && !status_request && !status_acknowledge_sync;
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
@@ -361,7 +369,7 @@ module config_core #(
 
   clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (status_load || !local_reset_n),
+    .enable      (status_load),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );

@@ -443,9 +443,11 @@ module sequencer (
   end
 
   // Read data, captured three cycles after the request
+  // No reset term: the ring may take the word on its late copy of an acknowledge that a core
+  // reset has already dropped, so the word must hold through the reset.
   clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (access_read_delay[2] || !unit_rst_n),
+    .enable      (access_read_delay[2]),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
