@@ -218,7 +218,10 @@ channel is reported.
 
 The block sends at most two beats in every five cycles, because the readout
 issues a beat only against a credit of two, which returns when the beat leaves.
-With ``axis_tready`` held high a 385-beat packet takes 977 cycles.
+With ``axis_tready`` held high a packet with n reported channels takes
+1 + n x (floor(5(TW + 2)/2) + 1) cycles from the header's transfer to the last
+beat's, both counted. That is 977 cycles for 385 beats at F = 40 and 1,329
+cycles for 529 beats at F = 58.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -317,9 +320,11 @@ sat16 saturates to signed 16 bits and >>> is an arithmetic shift. M fits in 32
 signed bits and T in 32 unsigned bits for every F.
 
 The overrun and drop counts of a header are latched and cleared in the cycle
-in which the readout issues the header beat, a few cycles before the beat
-appears on the stream. An overrun or drop in that cycle counts toward the next
-header.
+in which the readout issues the header beat. That is four cycles before the
+beat leaves with ``axis_tready`` high, and possibly much earlier while the
+stream is stalled, because the header is issued against the output stage's
+credit and can wait there for as long as ``axis_tready`` stays low. An overrun
+or drop in the issue cycle counts toward the next header.
 
 ``epoch_irq`` rises on the clock edge of the swap that starts a packet, before
 the header appears, and stays set until firmware clears it through the ring
@@ -380,17 +385,18 @@ Forwarding rules:
      - a write to a shadow register (CONFIG_NUMBER, CHANNEL_ENABLE,
        EPOCH_CONTROL, WEIGHT) while commit_busy is set, to ACCESS or
        ACCESS_DATA while access_busy is set, or to CONTROL with a request bit
-       whose action is still pending (nothing in that write is started)
+       whose action is still pending
    * - 2
      - error, refused
      - unknown address (including a WEIGHT address at or above 0x010 +
        ceil(F/4)), read-only register, CONTROL commit while core_in_reset is
        set
 
-A CONTROL write is checked for busy before error, so a commit request while
-commit_busy is set returns busy whatever the state of the core. The ring node
-decides every refusal and holds ID, STATUS and CONTROL. The other registers
-are in the configuration shadow.
+A refused write, busy or error, writes nothing and starts nothing. A CONTROL
+write is checked for busy before error, so a commit request while commit_busy
+is set returns busy whatever the state of the core. The ring node decides every
+refusal and holds ID, STATUS and CONTROL. The other registers are in the
+configuration shadow.
 
 Registers
 ---------
@@ -521,10 +527,14 @@ bit stays set. After a power-up with both resets, STATUS reads commit_done
 (from the default commit) and core_reset_seen set, and firmware clears them.
 
 EPOCH_STATUS, COUNTS, BURST_TIMING and STATUS bit 8 are copies of the core's
-status word, which the core sends over its handshake again and again. They lag
-the core by at most about eight ring cycles. After a ring reset they read 0
-until the first status word arrives, and after a core reset they keep their old
-values until the core sends its first word after the reset.
+status word, which the core sends over its handshake again and again. While
+the core runs they lag it by at most ten ring cycles. A value that changes
+just after a word was loaded waits for the next word, which takes two round
+trips of the handshake, about nine ring cycles and a few core cycles.
+EPOCH_STATUS can therefore show the old epoch number for up to ten ring cycles
+after ``epoch_irq`` rises. After a ring reset the copies read 0 until the first
+status word arrives. After a core reset they keep their old values until the
+core sends its first word, which it does only once the ring has seen the reset.
 
 Commit
 ------
@@ -559,8 +569,9 @@ RAM, which is within seven core cycles. An access started while the core is in
 reset is accepted (write status done) and ends at once with access_error.
 
 A write to word 4c+1 or 4c+2 is refused (access_error, nothing written) while
-channel c is set in the committed enables or in the current active mask. Reads
-and writes of words 4c and 4c+3 are always accepted.
+channel c is set in the committed enables or in the current active mask (the
+active mask changes only at block starts). Reads and writes of words 4c and
+4c+3 are always accepted.
 
 Interrupt clear
 ---------------
@@ -679,6 +690,8 @@ meeting of firmware and sequencer on one word.
    * - rest
      - ignored
 
+Ignored bits are stored and read back as written.
+
 A history entry is the 5-bit replica entry {m[2:0], b, a} of one sample. The
 sequencer's store writes all 256 bits of words 4c+1 and 4c+2, unused bits as 0.
 To start a channel, firmware writes word 4c+1 with the phases, a chip count,
@@ -725,9 +738,10 @@ Where requests meet
      - The swap waits until the drain and the totals write pipeline are empty,
        and the next epoch does not start before it, so no bank is in use by
        the writer at the swap. The readout holds the other buffer from its
-       swap until its last bank read has returned, and an epoch that is ready
-       to close while it is held is dropped. Beats still in the output stage
-       do not hold the buffer.
+       swap until the fifth cycle after it issues the packet's last beat, the
+       last channel's shape beat or, with no channel reported, the header. An
+       epoch that is ready to close while the buffer is held is dropped.
+       Beats waiting in the output stage do not hold the buffer.
    * - Totals bank, update and fetch
      - The totals unit and the readout never address the same bank, because
        they work on different epoch buffers. The update side has priority.
@@ -757,17 +771,22 @@ Where requests meet
        other settings. The default commit that follows a ring reset is kept
        instead, and issued again once the core is back.
    * - State access across a core reset
-     - The ring ends it with access_error. The access may or may not have been
-       done. An access started while the core is in reset is accepted and ends
-       at once with access_error.
+     - If the core finished the access before its reset and the acknowledge
+       reached the ring before the reset did, the ring reports the real
+       result: access_done, or access_error for a refused write, with
+       ACCESS_DATA holding the word read. Otherwise the ring ends the access
+       with access_error, and the access may or may not have been done. Which
+       of the two happens depends on when the reset comes. An access started
+       while the core is in reset is accepted and ends at once with
+       access_error.
    * - Interrupt clear across a core reset
      - It completes after the core leaves reset and has no effect, because
        ``epoch_irq`` is already 0.
    * - Ring reset during a commit
-     - Not exactly defined. The core may apply the cut commit in full, in part
-       (fields already at their defaults) or not at all. The default commit
-       that the ring sends after the reset overrides it, and only the block
-       that starts in between can run with those settings.
+     - The core applies the cut commit in full or not at all, because it has
+       copied the shadow before a ring reset can change it. The default
+       commit that the ring sends after the reset overrides it, and only the
+       block that starts in between can run with those settings.
    * - Ring reset during a state access or interrupt clear
      - An access still waiting in the ring node is lost. One that the core has
        taken is completed with the address, write flag and data it copied, and

@@ -290,14 +290,18 @@ path. Its clock gate opens only for an arriving beat or a full skid entry, so
 
 A bank read cannot be held back once issued, so the readout issues beats
 against a credit of two, the room in the output stage, and at most one beat
-every two cycles. The credit of a beat returns when it leaves on the stream,
-five cycles after its issue. With ``axis_tready`` high two beats leave every
-five cycles, and a 385-beat packet takes 977 cycles in the workload run. The
-readout holds the finished buffer from the swap until its last bank read has
-returned (beats still in the output stage do not count). An epoch that ends
-while it is held is dropped. At the normal sample rate an epoch lasts at least
-one block (2,560 cycles), so this happens only when the DMA stalls the
-stream.
+every two cycles. A beat can leave on the stream four cycles after its issue,
+and its credit can be used again in the next cycle. With ``axis_tready`` high
+two beats leave every five cycles, and a 385-beat packet takes 977 cycles from
+the header's transfer to the last beat's, both counted (the general form is
+given in the interface description, section Stream). The readout holds the
+finished buffer from the swap until it has issued the packet's last beat,
+which is the last channel's shape beat (the exact cycle is given in the
+interface description, section Where requests meet). A packet with no
+reported channel holds it until its header has been issued. Beats waiting in
+the output stage do not hold it. An epoch that ends while the buffer is held
+is dropped. At the normal sample rate an epoch lasts at least one block (2,560
+cycles), so this happens only when the DMA stalls the stream.
 
 
 Channel switch
@@ -760,9 +764,10 @@ generator keeps the current chip and cancels the next carry. Until the phase
 next wraps, the code bits are those of the chip after the correct one. This
 transient is a known approximation. It lasts less than half a chip of code
 phase, at most five samples at the nominal 0.1 chip per sample. A second
-backward step while the flag is still set is lost, and the flag stays set. That
-can only happen when the code phase does not wrap within a whole burst
-(rcode x 256 < 2^31), far below any tracking rate.
+backward step across a chip boundary while the flag is still set loses its
+borrow. pcode still becomes sum + 2^32, but no second chip is borrowed, and
+the flag stays set. That can only happen when the code phase does not wrap
+within a whole burst (rcode x 256 < 2^31), far below any tracking rate.
 
 Accumulation
 ------------
@@ -815,8 +820,11 @@ through a commit, which copies the ring-side shadow into the committed configura
 channel enables, ``run``, ``blocks_per_epoch``, ``power_shift``, the
 configuration number and the F weights.
 
-With ``run`` clear no epoch runs, blocks are consumed without bursts and the
-active mask is zero. With ``run`` set, an epoch starts at the next ready block.
+The active mask changes only at block starts, so after ``run`` is cleared or
+an epoch ends it keeps the last block's channels until the next block starts.
+With ``run`` clear, from that block on no epoch runs, blocks are consumed
+without bursts and the mask is zero. With ``run`` set, an epoch starts at the
+next ready block.
 In the epoch's first block the active mask is loaded with the committed
 enables, and at every later block it is ANDed with them. A disable therefore
 applies at the next block, while a new enable waits for the first block of the
@@ -886,15 +894,18 @@ refusal decision.
 
 Each reset pin (``rst_n``, ``ring_rst_n``) is active low and goes to a
 ``reset_sync`` of its own domain, two flops with an asynchronous clear and
-D = 1. Below it every flop has a synchronous active-low reset, taken from a
+D = 1. Below it every reset is synchronous and active low, taken from a
 register in its unit that re-times the synchronised reset. The units' re-timing
 registers of one domain are identical, so synthesis merges them into one flop,
 and the reset leaves that flop and reaches every unit in the next cycle. Its
 paths are timed like any other register path (they had several hundred ps of
 slack at the tree stage).
 A clock gate's enable is ORed with its unit's reset, so gated registers see the
-reset edge. In scan mode the synchroniser is bypassed and the pin drives the
-reset tree directly.
+reset edge. The exceptions are the two words that the ring takes on a
+handshake, the sequencer's read register and the core's status word. They have
+no reset and their gates no reset term, so they hold through a core reset (see
+`Clock domain crossings`_). In scan mode the synchroniser is bypassed and the
+pin drives the reset tree directly.
 
 Because the resets are synchronous below the synchroniser, the domain's clock
 must run during reset. Outputs reach their reset values by the second rising
@@ -939,8 +950,13 @@ Either domain can be reset while the other runs.
        address and data it copied, and its result is not reported
    * - Ring node and shadow
      - keep working. STATUS sets core_reset_seen and clears commit_done, a
-       pending commit ends with commit_error, a pending access with
-       access_error, and commits are refused until the core is back.
+       pending commit ends with commit_error, and commits are refused until
+       the core is back. A pending access ends with access_error, and the
+       access may or may not have been done. The exception is an access that
+       the core finished before its reset and whose acknowledge reached the
+       ring before the reset did. Its real result is reported (access_done, or
+       access_error for a refused write, with ACCESS_DATA holding the word
+       read).
      - ``ring_out_valid`` 0 and ring input ignored, a frame in flight dropped,
        shadow and STATUS at their reset values, status registers read 0 until
        the next status word arrives. The default commit follows, and shadow
@@ -956,12 +972,14 @@ cancelled by a core reset. It waits until the core is back and is then
 applied, so after both resets (power-up) commit_busy stays set until the core
 is out of reset. After power-up STATUS reads commit_done and core_reset_seen
 set, and firmware clears them. After a ring reset firmware waits until the
-default commit has completed (commit_busy clear), then rewrites the shadow,
-the channel state and commits. A commit cut by a ring reset is not exactly
-defined. The core may apply it, apply it with some fields already at their
-defaults, or miss it, and the default commit that follows overrides it. Only
-the block that starts in between can run with those settings. The
-register-level outcomes are listed in the interface description.
+default commit has completed (commit_busy clear), then rewrites the shadow and
+the channel state, and commits. A write of word 4c+1 or 4c+2 of a channel that
+ran in the block in progress is refused until the next block starts, so
+firmware repeats it after access_error. A commit cut by a ring reset is
+applied in full or not at all (see `Clock domain crossings`_), and the default
+commit that follows overrides it. Only the block that starts in between can
+run with those settings. The register-level outcomes are listed in the
+interface description.
 
 
 Clock domain crossings
@@ -990,7 +1008,8 @@ from ``sync_cell`` (two flops, synchronous reset):
      - both
      - word address, write flag and 256-bit data with the request (copied by
        the core when it takes the request), read data and error flag with the
-       acknowledge
+       acknowledge, held from the acknowledge's rise until the next access
+       ends, through a core reset
    * - Interrupt clear
      - ring to core
      - none
@@ -998,7 +1017,8 @@ from ``sync_cell`` (two flops, synchronous reset):
      - core to ring
      - epoch number, start epoch, ``epoch_irq``, overrun total, drop total,
        BURST_TIMING fields, loaded whenever request and acknowledge are both
-       low, so a new word follows every completed transfer
+       low and ``core_alive`` is high, so a new word follows every completed
+       transfer, and held until the ring has taken it, through a core reset
    * - Core reset state
      - both
      - ``core_alive`` (core to ring) and ``rst_seen`` (ring to core), levels
@@ -1010,6 +1030,27 @@ requests low, and the ring drops ``rst_seen`` when it sees ``core_alive``
 high. After a ring reset the ring side ignores its synchronised copy of
 ``core_alive`` for the two cycles that the synchroniser takes to fill, so that
 a ring reset alone is not taken for a core reset.
+
+The ring takes the result of an access (the refusal flag and, for a read, the
+sequencer's read register ``acc_rdata`` into ACCESS_DATA) on its synchronised
+acknowledge, and the status word on its synchronised request. Both lag the
+core by two to three ring cycles, and a core reset in that window must not
+change the words under the ring. The core's refusal flag therefore has no
+reset and changes only when an access ends, and the read register changes only
+when a read completes. Both hold through a core reset until the next access
+ends, which can start only after the ring has finished with the current one.
+The status word is loaded only while ``core_alive`` is high, so never in reset
+and never before the ring has seen the reset, and it also holds until the ring
+has taken it. What the ring reports for an access cut by a core reset is
+listed under `Clocks and resets`_.
+
+In the other direction the core takes the ring's words (the shadow for a
+commit, the address, write flag and data of an access) within about five core
+cycles of the request's rise: the synchroniser, one copy cycle, and for a
+commit the epoch settings one cycle after the enables. A ring reset can change
+those words only at a ring edge, and the next edge comes 10 ns after the
+request rose, so a ring reset during a commit makes the core apply it in full
+or not at all, never in part.
 
 One case is not covered. If a second core reset ends while the ring still
 holds ``rst_seen`` high from the first (a window of a few ring cycles after
@@ -1046,8 +1087,8 @@ register holds its value, so the broadcast nets, the tap selects and the shape
 unit's operands stop switching without extra isolation logic. Each gate's
 enable is a busy term registered or decoded in the same cycle from registers
 of the clock domain, in its own unit or upstream of it, and ORed with the
-unit's reset, so work that runs after a burst (drain, swap, readout) keeps
-its clock.
+unit's reset as described under `Clocks and resets`_, so work that runs after
+a burst (drain, swap, readout) keeps its clock.
 
 Gating never changes what a register holds. A gate's enable is high in every
 cycle in which a register below it would take a new value in the ungated
