@@ -80,21 +80,21 @@ from = ["u_config_shadow.weight", "u_config_shadow.shadow_blocks",
         "u_config_shadow.shadow_config_number", "u_config_shadow.shadow_shift",
         "u_config_shadow.shadow_enable", "u_config_shadow.shadow_run"]
 to = ["u_config_core.committed_*", "u_config_core.cfg_enable*", "u_config_core.cfg_run*"]
-reason = "staged configuration, held by the ring side from commit_request until commit_acknowledge returns; the core loads it on the synchronised commit_request"
+reason = "staged configuration, held by the ring side from commit_request until commit_acknowledge returns; the core loads it on the synchronised commit_request, within six core cycles of the request's rise and so before the next ring edge, the first at which a ring reset could change it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_shadow.access_address", "u_config_shadow.access_write",
         "u_config_shadow.access_data"]
 to = ["u_config_core.acc_addr*", "u_config_core.acc_write*", "u_config_core.acc_wdata*"]
-reason = "register access word, held by the ring side from access_request until access_acknowledge returns; the core loads it on the synchronised access_request"
+reason = "register access word, held by the ring side from access_request until access_acknowledge returns; the core loads it on the synchronised access_request, within six core cycles of the request's rise and so before the next ring edge, the first at which a ring reset could change it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.acc_rdata", "u_config_core.access_refused"]
 to = ["u_config_shadow.access_data*", "u_ring_node.access_done_flag*",
       "u_ring_node.access_error_flag*"]
-reason = "access read data and refusal, held by the core while access_acknowledge is high; the ring side loads them on the synchronised access_acknowledge"
+reason = "access read data and refusal, held by the core from the rise of access_acknowledge until the next access ends, through a core reset, since neither has a reset; the ring side loads them on the synchronised access_acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,7 +102,7 @@ from = ["u_config_core.status_timing", "u_config_core.status_start_epoch",
         "u_config_core.status_overrun_total", "u_config_core.status_irq",
         "u_config_core.status_epoch_count", "u_config_core.status_drop_total"]
 to = ["u_config_shadow.*_seen*"]
-reason = "status words, loaded by the core only while status_request and the synchronised status_acknowledge are both low and held from status_request until the acknowledge returns; the ring side loads them on the synchronised status_request"
+reason = "status words, loaded by the core only while core_alive is high and status_request and the synchronised status_acknowledge are both low, and held from status_request until the acknowledge returns, through a core reset, since the core raises core_alive again only after the ring has seen the reset; the ring side loads them on the synchronised status_request"
 
 # Resets: the raw resets assert asynchronously and release through two-stage reset
 # synchronisers. In shift the synchronisers are bypassed by scan_mode.
