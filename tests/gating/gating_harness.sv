@@ -320,8 +320,8 @@ module gating_harness;
     `GATING_CHECK("sequencer", "acc_error", ref_sequencer.acc_error, tb.dut.u_sequencer.acc_error)
 
     // The read register holds through a core reset, where the release 1.1 unit reloads it, so
-    // the two are compared while the ring can take the word
-    if (tb.dut.u_config_core.access_acknowledge)
+    // the two are compared while the ring can take the word after a read
+    if (tb.dut.u_config_core.access_acknowledge && !tb.dut.u_config_core.acc_write)
       `GATING_CHECK("sequencer", "acc_rdata", ref_sequencer.acc_rdata, tb.dut.u_sequencer.acc_rdata)
 
     // Sequencer registers behind the new gates, other than outputs
