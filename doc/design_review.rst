@@ -16,8 +16,10 @@ control register groups), which found no enable narrower than its registers'
 write conditions and no edge added or lost by the second gating level. The
 tree stage then confirmed R22, and the change was redrawn with one gating
 level. R26 to R29 come from an independent review of the redrawn change, made
-on its tree stage. Every finding below has a fix in the specification, except
-R12, which narrows a range instead.
+on its tree stage. R30 is a fault in the crossing of the posted access and
+the status word, shown by a testbench sweep of core resets across an access,
+and R31 comes from an independent review of its fix. Every finding below has
+a fix in the specification, except R12, which narrows a range instead.
 
 Tests are the twelve runs of the top-level testbench (workload, idle, four,
 core_reset, ring_reset, config, drop, overrun, irq, registers, epochs,
@@ -383,4 +385,33 @@ and swap registers, and a totals bank's read data gate held open.
        enable at the tree stage). The design is unchanged.
      - sign-off timing of the reset register's paths
      - open
-
+   * - R30
+     - high
+     - The ring takes the access refusal, the read data and the status word
+       on its synchronised acknowledge or request, two to three ring cycles
+       after the core raised it. A core reset 29 to 48 core cycles after
+       CONTROL starts a refused write cleared the refusal before the ring
+       took it, so the write ended with access_done, and the reset reloaded
+       the read register and the status word in every reset cycle, so a read
+       could end with another word in ACCESS_DATA.
+     - The refusal has no reset and the read register's gate no reset term,
+       so both hold until the next access ends. The status word is loaded only
+       while ``core_alive`` is high. The ring reports the real result of an
+       access whose acknowledge reached it before the reset did, and
+       access_error otherwise.
+     - core_reset: rst_n swept from 0 to 59 core cycles into 60 refused
+       writes and 60 reads of a known word, with 16 channels running
+     - passed (bench, RTL); fails on the RTL before the fix (20 refused
+       writes done, reads with another word)
+   * - R31
+     - low
+     - A second core reset that ends while the ring still holds ``rst_seen``
+       from the first lets the core raise ``core_alive`` and load a status
+       word within one core period of the ring taking the previous one on its
+       late copy of the request.
+     - None in the RTL. Both words are loaded just after a reset and hold the
+       status fields' reset values. The specification lists the case with the
+       open weakness of that window.
+     - reasoning and a simulation of double core resets (234 captures
+       within one core period of a reload in 6,026 double resets)
+     - open

@@ -533,8 +533,10 @@ just after a word was loaded waits for the next word, which takes two round
 trips of the handshake, about nine ring cycles and a few core cycles.
 EPOCH_STATUS can therefore show the old epoch number for up to ten ring cycles
 after ``epoch_irq`` rises. After a ring reset the copies read 0 until the first
-status word arrives. After a core reset they keep their old values until the
-core sends its first word, which it does only once the ring has seen the reset.
+status word arrives. After a core reset they keep their values, or take the
+one word that the core loaded just before its reset, until the core sends its
+first word after the reset, which it does only once the ring has seen the
+reset.
 
 Commit
 ------

@@ -1037,12 +1037,14 @@ acknowledge, and the status word on its synchronised request. Both lag the
 core by two to three ring cycles, and a core reset in that window must not
 change the words under the ring. The core's refusal flag therefore has no
 reset and changes only when an access ends, and the read register changes only
-when a read completes. Both hold through a core reset until the next access
-ends, which can start only after the ring has finished with the current one.
-The status word is loaded only while ``core_alive`` is high, so never in reset
-and never before the ring has seen the reset, and it also holds until the ring
-has taken it. What the ring reports for an access cut by a core reset is
-listed under `Clocks and resets`_.
+at the end of a read. (Both can also load on the reset edge that cuts an access
+in its last cycle, when no acknowledge of that access is in flight.) Both hold
+through a core reset until the next access ends, which can start only after the
+ring has finished with the current one. The status word is loaded only while
+``core_alive`` is high, so never in reset and, outside the case below, never
+before the ring has seen the reset, and it also holds until the ring has taken
+it. What the ring reports for an access cut by a core reset is listed under
+`Clocks and resets`_.
 
 In the other direction the core takes the ring's words (the shadow for a
 commit, the address, write flag and data of an access) within about five core
@@ -1058,7 +1060,11 @@ the core comes out of the first reset), the core can raise ``core_alive``
 again before the ring has seen it low, so core_reset_seen is not set a second
 time and commit_done is not cleared. A commit pending across that reset is
 still cancelled, because the core waits for the commit request to fall. The
-testbench does not produce this case; it is listed as an open weakness.
+status word can then be loaded within one core period of the ring taking the
+previous word on its late copy of the request, so the ring can capture a mix
+of the two. Both words are loaded just after a reset and hold the reset values
+of the status fields, so in practice the mix is the same word. The testbench
+does not produce this case; it is listed as an open weakness.
 
 Every crossing path is constrained with ``set_max_delay -ignore_clock_latency``
 of one core period (0.9775 ns) and its hold check is removed. The receiving

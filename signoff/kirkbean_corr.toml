@@ -102,7 +102,7 @@ from = ["u_config_core.status_timing", "u_config_core.status_start_epoch",
         "u_config_core.status_overrun_total", "u_config_core.status_irq",
         "u_config_core.status_epoch_count", "u_config_core.status_drop_total"]
 to = ["u_config_shadow.*_seen*"]
-reason = "status words, loaded by the core only while core_alive is high and status_request and the synchronised status_acknowledge are both low, and held from status_request until the acknowledge returns, through a core reset, since the core raises core_alive again only after the ring has seen the reset; the ring side loads them on the synchronised status_request"
+reason = "status words, loaded by the core only while core_alive is high and status_request and the synchronised status_acknowledge are both low, and held from status_request until the acknowledge returns, through a core reset, since the core raises core_alive again only after the ring has seen the reset (a second core reset within a few ring cycles of the first is the exception that the specification lists, where both words hold the status fields' reset values); the ring side loads them on the synchronised status_request"
 
 # Resets: the raw resets assert asynchronously and release through two-stage reset
 # synchronisers. In shift the synchronisers are bypassed by scan_mode.
