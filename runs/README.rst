@@ -310,6 +310,11 @@ its own extraction": on extraction idle is 2.58 mW (9.94%), four channels
 8.45 mW (32.49%) and 16 channels 25.99 mW. Run route-14's finished block gave
 1.56 mW (6.45%), 7.22 mW (29.89%) and 24.15 mW on the same basis.
 
+The bench runs on a core reset swept across a posted state access are recorded
+in "Bench: a core reset across a posted access": on the RTL of commit e6ddd67,
+20 of 60 refused writes ended with access_done and six reads with another
+word in ACCESS_DATA; on commit f54d164 none did.
+
 The scan shift simulation and the reset check of the RTL are recorded in "Scan
 shift simulation and reset unknown check": all 17 chains of the placed block at
 commit 6305d66 shift correctly, and every control output is known from reset on.
