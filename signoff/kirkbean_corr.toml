@@ -53,7 +53,6 @@ reason = "scan chains are stitched by the flow after global placement"
 # left without a partner). On RTL 297a287 the check needed no list (run route-6).
 [[retimed]]
 registers = ["u_*.unit_rst_n", "u_config_core.local_reset_n", "u_ring_node.local_reset_n",
-             "u_tap_array.g_tap*.u_tap.rst_n",
              "u_config_shadow.weight", "u_tap_array.select_line", "u_tap_array.sideband_select",
              "u_replica_gen.centre_octant", "u_replica_gen.rotation_sideband",
              "u_readout.pipe_valid", "u_readout.issue_hold", "u_readout.header_beat",
