@@ -10,13 +10,17 @@ ring along its north edge and has its scan pins on its south edge. Ports and
 registers are described in the interface description, the design in the
 specification.
 
-These notes describe release 1.1, the block built from commit 2bdbf13 (RTL
-6e679db) in run route-13, and every figure below comes from that run unless
-it names another. The block is not signed off. It passed every sign-off check
-but mutants, and it holds more hold cells than the release aimed at; neither
-changes the views. The misses and limits that matter to the chip are listed
-under `Open items`_. Release 1.0 (run route-8, commit a8a1575) is 232.47 x
-166.05 um, and its figures are in its run record.
+These notes describe release 1.2, the block that run route-15 built from a
+clean clone of commit f54d164, with that commit's RTL. The commits after
+f54d164 change no input of the flow, and the sign-off run was made at commit
+81a1086. Every figure below comes from run route-15 unless it names another.
+The block is not signed off. It passed every sign-off check but mutants, and
+it holds more hold cells and has more clock skew than release 1.1. None of
+these changes the views. The misses and limits that matter to the chip are
+listed under `Open items`_. Release 1.1 (run route-13, commit 2bdbf13, RTL
+6e679db) has the same outline and pins. Release 1.0 (run route-8, commit
+a8a1575) is 232.47 x 166.05 um. The figures of both are in their run
+records.
 
 Placement
 =========
@@ -28,7 +32,7 @@ the samples east and the stream west, FS would put the ring south, and S would
 do both. The quarter turns would lay the M4 and M5 pins and the reserved M7
 stripes across their layers' preferred directions.
 
-.. list-table:: Signal pins in block coordinates (run route-13)
+.. list-table:: Signal pins in block coordinates (run route-15)
    :header-rows: 1
    :widths: 10 8 50 8 24
 
@@ -80,7 +84,7 @@ the full height of the block (y = 0 to 158.22 um), is 10.55 um wide (about 165
 tracks at the 64 nm M7 pitch) and holds no wire or via of the block. Together
 they take 33.3% of the width at a pitch of 31.64 um.
 
-.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-13)
+.. list-table:: Reserved M7 stripes, open in the LEF (block coordinates, run route-15)
    :header-rows: 1
 
    * - Stripe
@@ -124,7 +128,7 @@ Views
 ``make views`` writes the views of the finished block into ``build/views``,
 and ``make check-views`` reads them back against the finished layout and its
 own timing. None of them is kept in the repository. The set written from run
-route-13 passed every item of that check (76 items).
+route-15 passed every item of that check (76 items).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +179,8 @@ route-13 passed every item of that check (76 items).
    * - Power
      - report of ``make power``
      - Standard-cell power at TT for idle, four and 16 channels from
-       gate-level runs of the testbench (see `Power`_).
+       gate-level runs of the testbench on the finished block's extraction,
+       by unit and by clock branch (see `Power`_).
 
 Timing models
 -------------
@@ -223,7 +228,7 @@ the SDC's 10 fF. The check fails an arc whose model is optimistic by more than
 for setup, hold and late clock to output, and block minus model for early clock
 to output, so a positive margin is on the safe side.
 
-.. list-table:: Margin of the models against the block's derated timing, ps (run route-13)
+.. list-table:: Margin of the models against the block's derated timing, ps (run route-15)
    :header-rows: 1
 
    * - Corner
@@ -235,17 +240,17 @@ to output, so a positive margin is on the safe side.
      - 0.00
      - 0.00
      - 0.02 to 0.06
-     - 0.00
+     - 0.00 to 0.02
    * - TT
      - 0.00
      - 0.00
      - 0.04 to 0.07
-     - 0.00
+     - 0.00 to 0.01
    * - FF
      - 0.00
      - 0.00
      - 0.03 to 0.07
-     - 0.00 to 0.01
+     - 0.00
 
 The check compares ``smp_valid`` and ``axis_tready`` for setup and hold and
 ``axis_tdata[0]`` and ``epoch_irq`` for clock to output, on both edges.
@@ -267,7 +272,7 @@ are the minimum and maximum clock tree path (rising edge) of the models, and
 they are what a chip tree tool reads. The port budgets count from a register
 near the mean (see `Port budgets`_).
 
-.. list-table:: Insertion delay, ps (run route-13)
+.. list-table:: Insertion delay, ps (run route-15)
    :header-rows: 1
 
    * - Clock
@@ -281,39 +286,42 @@ near the mean (see `Port budgets`_).
    * - ``clk``
      - SS
      - 11,596
-     - 359.4
-     - 391.3
-     - 426.4
-     - 325.4
-     - 406.2
+     - 351.4
+     - 391.1
+     - 444.2
+     - 318.4
+     - 421.8
    * - ``clk``
      - FF
      - 11,596
-     - 212.7
-     - 235.2
-     - 258.2
-     - 200.0
-     - 252.0
+     - 203.3
+     - 237.1
+     - 285.9
+     - 190.5
+     - 279.6
    * - ``ring_clk``
      - SS
      - 846
-     - 170.5
-     - 182.0
-     - 194.3
-     - 146.9
-     - 178.0
+     - 209.4
+     - 231.1
+     - 243.9
+     - 182.3
+     - 226.3
    * - ``ring_clk``
      - FF
      - 846
-     - 100.3
-     - 110.1
-     - 120.6
-     - 91.0
-     - 115.4
+     - 126.6
+     - 137.9
+     - 149.5
+     - 115.3
+     - 143.6
 
-The SRAM clock pins hang on the register tree and arrive at 373.0 to 389.2 ps
-at SS and 222.0 to 239.1 ps at FF. The skew of ``clk`` over its registers is
-67.0 ps at SS and 45.5 ps at FF.
+The SRAM clock pins hang on the register tree and arrive at 392.8 to 405.9 ps
+at SS and 233.1 to 245.0 ps at FF. The skew of ``clk`` over its registers is
+92.8 ps at SS and 82.6 ps at FF, against 67.0 ps at SS in release 1.1. The
+latest registers are the replica generator's secondary code registers behind
+their clock gate. The skew stays inside the block, because the registers at
+the ports arrive within 21.4 ps of the mean at SS in ``func``.
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously
 and released through a two-flop synchroniser of its own domain, and each can be
@@ -349,10 +357,13 @@ internal bound from the pin to the synchronisers.
 
 Because a core reset alone cuts a packet, the DMA's side of the stream must be
 reset with ``rst_n`` so that it drops the partial packet. After a core reset
-firmware rewrites the channel state and commits again. A second core reset
-that ends within a few ring cycles of the first one's release can leave
-core_reset_seen unset, so the chip's reset control should not pulse ``rst_n``
-twice in quick succession.
+firmware rewrites the channel state and commits again. Since release 1.2 a
+posted state access cut by a core reset ends with its real result when the
+core finished it and its acknowledge reached the ring first, and with
+access_error otherwise (see Where requests meet in the interface
+description). A second core reset that ends within a few ring cycles of the
+first one's release can leave core_reset_seen unset, so the chip's reset
+control should not pulse ``rst_n`` twice in quick succession.
 
 
 Port budgets
@@ -435,7 +446,7 @@ Power
 Power enters on the M9 straps, which are the supply pins. Each is 1.6 um wide
 and runs from y = 1.07 to 157.15 um, and the chip's grid joins them from above.
 
-.. list-table:: M9 supply pins, left edge x in um (run route-13)
+.. list-table:: M9 supply pins, left edge x in um (run route-15)
    :header-rows: 1
    :widths: 10 90
 
@@ -450,51 +461,53 @@ The specification limits the static IR drop to 2% per rail (14 mV of 0.7 V),
 measured from the M9 pins, with these macro powers: 2.0 mW for each of the four
 ``fakeram_256x128`` totals banks, 1.5 mW for the ``fakeram7_64x256`` state RAM
 and 1.0 mW for the ``fakeregfile_128x64`` sample RAM. The block's own worst
-drop is 1.455% (10.2 mV on VDD; 1.437%, 10.1 mV, on VSS; sign-off),
+drop is 1.44% (10.1 mV) on VDD and 1.42% (9.9 mV) on VSS in sign-off,
 at the sample RAM. The drop of the chip's grid up to the M9 pins adds to it, so
-of a 2% chip limit 0.54% (3.8 mV) is left for the top. The sign-off run puts
-the whole block with its macros at 41.34 mW at TT.
+of a 2% chip limit 0.56% (3.9 mV) is left for the top. The sign-off run puts
+the whole block with its macros at 39.99 mW at TT.
 
-.. list-table:: Standard-cell power at TT, power script, release 1.1 (run route-13)
+.. list-table:: Standard-cell power at TT on extraction, power script (release 1.2 run route-15, release 1.1 run power-2)
    :header-rows: 1
 
    * - Load
      - Channels
-     - Extracted (mW)
+     - Release 1.2 (mW)
      - Share
-     - From placement (mW)
+     - Release 1.1 (mW)
      - Share
      - Specification's limit
    * - full load
      - 16
-     - 25.99
+     - 23.91
      - 100%
-     - 24.51
+     - 25.99
      - 100%
      -
    * - four channels
      - 4
+     - 7.19
+     - 30.05%
      - 8.45
      - 32.49%
-     - 7.83
-     - 31.95%
      - 35%
    * - idle, samples flowing
      - 0
+     - 1.59
+     - 6.67%
      - 2.58
      - 9.94%
-     - 2.26
-     - 9.22%
      - 15%
 
 The power script runs the testbench on the finished netlist and reads the
-activity at TT. The release 1.1 hand-off quoted the figures with parasitics
-estimated from placement (right-hand columns). The script now reads the
-finished block's own extraction (``final.spef``), which is the basis from
-here on, and both bases are given once for comparison (run record "Power of
-release 1.1 on its own extraction"). Both ratios are within the limits on
-either basis. On extraction, 1.59 mW of the 2.58 mW idle power is in the
-clock trunk above the gates, which runs at the full rate in every workload.
+activity at TT with the finished block's own extraction (``final.spef``).
+Release 1.1 is given on the same basis, from its finished block of run
+route-13. Release 1.2 draws 61.7% of release 1.1's idle power, 85.1% of its
+four-channel power and 92.0% of its 16-channel power, and both ratios are
+within the limits. The clock trunk above the gates runs at the full rate in
+every workload and takes 1.02 mW in each (release 1.1: 1.59 mW), which is
+most of the idle power. The release 1.1 hand-off quoted power with parasitics
+estimated from placement, which is lower than on extraction (run record
+"Power of release 1.1 on its own extraction").
 
 
 Scan
@@ -505,7 +518,7 @@ inverts at every flop and a chain of odd length returns its pattern inverted.
 The 12,438 scan flops form 17 chains, stitched again by clock
 leaf after the clock tree. The four reset synchroniser flops are not scanned.
 
-.. list-table:: Chains (run route-13, traced on the finished netlist and shifted in simulation)
+.. list-table:: Chains (run route-15, traced on the finished netlist and shifted in simulation)
    :header-rows: 1
 
    * - Chains
@@ -547,17 +560,20 @@ tied low, ``scan_in`` is held low as the ``func`` constraints assume, and
 Open items
 ==========
 
-Release 1.1 passed every sign-off check but mutants; setup, hold, recovery,
-removal and signal slew pass in both modes at SS, TT and FF. Those that
-concern the chip:
+Release 1.2 passed every sign-off check but mutants. Setup, hold, recovery
+and signal slew pass in both modes at SS, TT and FF, and removal in
+``shift``. Those that concern the chip:
 
-* The block's worst hold is +1.22 ps at FF and its worst setup +28.7 ps at
-  SS, which leaves little margin if the chip times the block flat from its
-  netlist and SPEF. Flat timing at the top has not been run.
-* The mutants check stands at 24 of 30 caught, where 26 are needed. It does
-  not change the views.
-* The block holds 2,854 hold cells, against the release's target of 2,100.
-  They are inside the block and change no view.
+* The block's worst setup is +6.85 ps at SS and its worst hold +0.29 ps at
+  FF, against +28.7 and +1.22 ps in release 1.1. That leaves less margin than
+  before if the chip times the block flat from its netlist and SPEF. Flat
+  timing at the top has not been run.
+* The mutants check stands at 24 of 30 caught, where 26 are needed, and is a
+  listed miss. It does not change the views.
+* The block holds 3,458 hold cells (release 1.1: 2,854), and the skew of
+  ``clk`` over its registers is 92.8 ps at SS (release 1.1: 67.0 ps). Both
+  are inside the block and change no view. The skew shows in the insertion
+  delays under `Clocks and resets`_.
 
 Other limits of the hand-off:
 
@@ -565,8 +581,9 @@ Other limits of the hand-off:
   and FF are estimates (the block's own timing adds a 10% derate on them).
 * The Liberty models cover ``func`` only. ``shift`` is timed at the chip with
   the netlist, the SPEF and the ``shift`` SDC.
-* The power figures rest on parasitics estimated from placement, not on the
-  routed block's extraction.
+* The power figures come from gate-level runs without cell delays, so
+  glitch power is left out. The SRAM macros' power in the sign-off total and
+  the IR drop is an estimate.
 * No test patterns have been generated. Only the shift of every chain has been
   simulated.
 * The views have been read back by our own check only, not yet by a tool of

@@ -2,38 +2,127 @@
 Kirkbean-CORR release notes
 ===========================
 
-Release 1.2, in preparation
-===========================
+Release 1.2
+===========
 
-Release 1.2 keeps release 1.1's function, ``FINE_TAPS`` (40) and testbench,
-and cuts the power of the clock trunk, which runs at the full rate in every
-workload. It has not been built from a clean checkout or signed off yet, so
-nothing of it is released. The changes so far:
+Release 1.2 keeps release 1.1's function, clock, modes, ``FINE_TAPS`` (40)
+and outline, and cuts the power of the clock trunk, which runs at the full
+rate in every workload. It also holds the result of a posted state access
+and the status word through a core reset. It is not signed off. It goes out
+with three listed misses: the mutants bar (24 of 30 caught, against 26),
+3,458 hold cells against release 1.1's 2,854, and a clk skew of 92.8 ps
+against 67.0 ps. The release run (``signoff run signoff/kirkbean_corr.toml
+--release``) gave SIGNOFF FAIL with 27 checks passed and mutants failed, in
+1,600 s at 6 jobs (run route-15).
 
-- The power script reads the finished block's own extraction and stops on a
-  net without parasitics. On that basis release 1.1 draws 2.58 mW idle
-  (9.94%), 8.45 mW with four channels (32.49%) and 25.99 mW with 16, against
-  2.26, 7.83 and 24.51 mW on placement estimates (run record "Power of
-  release 1.1 on its own extraction"). The script also breaks every workload
-  down by unit and the clock network by branch.
+What is released
+----------------
+
+The hard macro built from commit f54d164 by ``make build/flow/final.gds
+THREADS=11`` in a clean checkout with an empty build folder, as run
+route-15, with the views of ``make views`` on that block. The commits after
+f54d164 change the testbench, the documents and the sign-off configuration,
+and no flow input. The figures below come from run route-15.
+
+- Sign-off (``make signoff`` at commit 81a1086): SIGNOFF OPEN, 26 checks
+  passed, mutants open on its pending row. Setup +6.85 ps at SS in
+  ``func`` and +665.7 ps in ``shift``; hold +0.29 ps at FF in both modes;
+  clock pin slew 52.8 ps at TT; signal slew 307.7 ps at worst, none
+  over 320 ps; port register skew 21.4 ps at SS in ``func`` against 48.9 ps;
+  static IR drop 1.44% (10.1 mV); DRC, LVS and routing clean.
+- Size: 63,535 cells synthesised and 71,062 in the finished block, die
+  221.508 x 158.22 um as release 1.1, standard-cell area 10,028.4 um2, 39.99
+  mW for the whole block at TT on the workload run.
+- Function: the twelve testbench runs pass on RTL and on the synthesised and
+  final netlists; burst 137 cycles, channel switch 10 cycles; coverage 97.75%
+  of lines and 97.51% of branches; mutants 24 of 30 (all modules) and 17 of
+  20 (control logic).
+- Power script on the block's extraction, standard cells at TT: idle 1.59 mW
+  (6.67% of the 16-channel load, limit 15%), four channels 7.19 mW (30.05%,
+  limit 35%), 16 channels 23.91 mW.
+- Views: ``make check-views`` passes 76 items; the models are within 0.07 ps
+  of the block's derated timing, on the safe side.
+- The project's own scripts in ``make signoff`` pass: every one of the 17
+  chains shifts on the finished netlist, no control output is unknown after
+  reset, the floorplan check finds no failure, and every register and macro
+  clock pin is clocked.
+
+What changed
+------------
+
 - The tap array's 88 per-tap gates, which all had the same two enables,
-  become two array gates, so the full-rate trunk no longer reaches every tap.
-  The sequencer's block, channel and figure registers and the configuration
-  shadow's weights, access registers and status copy are gated by the
-  conditions under which they are written. A lockstep check (``make
-  gating``, in CI) runs the twelve testbench runs with release 1.1's ungated
-  units beside the gated ones and compares every output and gated register
-  in every cycle.
-- A first attempt put a second gate in front of the datapath's gates. Its
-  tree stage doubled the clock skew (runs cts-g1 and cts-g2, record "Tree
-  trials with a second gating level") and it was dropped.
+  become two array gates, so the full-rate trunk no longer reaches every
+  tap. The accumulator gate's enable is a register of the tap array, loaded
+  from the rotator's broadcast valid (design review R26). The sequencer's
+  block, channel and figure registers and the configuration shadow's
+  weights, access registers and status copy are gated by the conditions
+  under which they are written. A lockstep check (``make gating``, in CI)
+  runs the testbench with release 1.1's ungated units beside the gated ones
+  and compares every output and gated register in every cycle.
+- A posted state access cut by a core reset ends with its real result when
+  the core finished it and its acknowledge reached the ring first, and with
+  access_error otherwise. Before, a refused write could end with access_done
+  and a read with another word in ACCESS_DATA (design review R30). The
+  access refusal and the read register have no reset, and the status word is
+  loaded only while ``core_alive`` is high. The core_reset run sweeps a core
+  reset across 120 posted accesses.
+- The power script reads the finished block's own extraction and stops on a
+  net without parasitics, and breaks every workload down by unit and the
+  clock network by branch. On that basis release 1.1 draws 2.58 mW idle,
+  8.45 mW with four channels and 25.99 mW with 16.
+- The interface description and the specification state the packet length,
+  the header counts' timing, the status copies' lag (at most ten ring
+  cycles), the active mask at block starts and the recovery after a ring
+  reset exactly.
+- A second gating level in front of the datapath's gates was tried and
+  dropped: its tree stages doubled the clock skew (runs cts-g1 and cts-g2).
 
-Trial route-14 (the change before the fixes of design review rows R26 and
-R27) drew, on extraction, 24.15 mW with 16 channels, 7.22 mW with four
-(29.89%) and 1.56 mW idle (6.45%), which is 93%, 85% and 60% of release 1.1
-on the same basis. It has 3,035 hold cells against release 1.1's 2,854 and a clk
-skew of 102.0 ps at SS against 67.0 ps, and its wire ECO was stopped, so it
-is a measurement, not a release candidate.
+What it gained
+--------------
+
+.. list-table:: Release 1.2 (run route-15) against release 1.1 (run route-13), power on extraction
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1
+   * - idle, standard cells at TT
+     - 1.59 mW, 6.67% (61.7%)
+     - 2.58 mW, 9.94%
+   * - four channels
+     - 7.19 mW, 30.05% (85.1%)
+     - 8.45 mW, 32.49%
+   * - 16 channels
+     - 23.91 mW (92.0%)
+     - 25.99 mW
+   * - clock trunk above the gates, every workload
+     - 1.02 mW
+     - 1.59 mW
+   * - power at TT with macros (sign-off)
+     - 39.99 mW
+     - 41.34 mW
+   * - standard-cell area (sign-off)
+     - 10,028.4 um2
+     - 10,020.3 um2
+   * - setup at SS, worst hold
+     - +6.85 ps, +0.29 ps (FF)
+     - +28.7 ps, +1.22 ps (FF)
+   * - hold cells
+     - 3,458
+     - 2,854
+   * - clock skew of ``clk`` at SS
+     - 92.8 ps
+     - 67.0 ps
+   * - build time at 11 threads
+     - 1 h 29 min (one detailed route; a faster machine)
+     - 2 h 52 min (one detailed route)
+
+The power targets of the release (idle at most 70% and four channels at most
+90% of release 1.1 on extraction, 16 channels not above it) are met. The
+hold cells and the skew are not. The tree is balanced on placement
+estimates, and on the routed block the array's registers arrive 28 ps
+earlier and the generator's code registers up to 30 ps later than the tree
+stage saw (run record "Fifteenth pass: release 1.2 from a clean clone").
 
 Release 1.1
 ===========

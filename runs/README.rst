@@ -300,6 +300,36 @@ table.
      - 0 (detailed route)
      - 17,656 design area in the finish report (route-13: 17,621); 3,035 hold cells
      - Fourteenth pass: one gating level, power on extraction
+   * - route-15
+     - f54d164
+     - finished, release 1.2; whole sign-off run OPEN (mutants), release run FAIL (mutants alone); views pass
+     - +6.85 (extracted by sign-off)
+     - 0
+     - +0.29 (func and shift, FF)
+     - 0
+     - 0
+     - 10,028.4 (cell area, sign-off; 3,458 hold cells)
+     - Fifteenth pass: release 1.2 from a clean clone
+   * - cts-c1
+     - f54d164 (flow trial, not committed)
+     - tree stage on route-15's placement
+     - 0.00 (tree stage)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a (2,185 hold cells, clk skew 75.4 ps at SS)
+     - Fifteenth pass: release 1.2 from a clean clone
+   * - cts-c2
+     - f54d164 (flow trial, not committed)
+     - tree stage on route-15's placement
+     - 0.00 (tree stage)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a (2,418 hold cells, clk skew 63.1 ps at SS)
+     - Fifteenth pass: release 1.2 from a clean clone
 
 The power script's run on place-2 is recorded in "Standard-cell power on the
 placed block": idle 5.6% and four channels 29.6% of the 16-channel load.
