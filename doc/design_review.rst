@@ -283,9 +283,9 @@ and swap registers, and a totals bank's read data gate held open.
      - power script on the tree stage and on the finished block, branch
        "clk tree above the gates" at idle against release 1.1; lockstep
        check
-     - fixed in the trial route-14 (with the flag gate): the trunk above the
-       gates fell from 1.59 to 1.00 mW at idle on extraction, idle power to
-       60% of release 1.1; lockstep check passes
+     - passed in release 1.2 (route-15): the trunk above the gates takes
+       1.02 mW at idle on extraction against 1.59, idle power 61.7% of
+       release 1.1; lockstep check passes
    * - R22
      - medium
      - A gate in front of other gates adds its delay to every branch below
@@ -298,9 +298,10 @@ and swap registers, and a totals bank's read data gate held open.
        keeps one gate delay.
      - tree stage: clock arrival min, mean and max and skew against release
        1.1, hold cells by class against 2,854
-     - fixed as to the second level: tree-stage skew 66.3 ps in route-14
-       and 77.1 ps in cts-g3 at SS, against 57.1 ps for release 1.1 at the
-       same stage. Skew and hold cells (3,035 in route-14) stay open
+     - fixed as to the second level: tree-stage skew 61.7 ps in route-15
+       at SS, against 57.1 ps for release 1.1 at the same stage. On the
+       finished block the skew (92.8 ps) and the hold cells (3,458) stay
+       open, as listed misses
    * - R23
      - medium
      - The tree stage pads every gate output. With a gate and a gate below it
@@ -321,7 +322,7 @@ and swap registers, and a totals bank's read data gate held open.
        cycle from registers of its clock domain, in its own unit or upstream
        of it.
      - enable setup at the gates in sign-off's timing
-     - open
+     - passed (route-15's sign-off run: every path meets setup at SS)
    * - R25
      - minor
      - The sequencer's gated groups could be read so as to put
@@ -331,7 +332,7 @@ and swap registers, and a totals bank's read data gate held open.
      - The specification names every gated register and the registers that
        stay on the free clock, with the reason.
      - lockstep check, all twelve bench runs
-     - open
+     - passed (12 of 12 runs)
    * - R26
      - high
      - One gate now clocks every accumulator over the whole array, so its
@@ -348,7 +349,7 @@ and swap registers, and a totals bank's read data gate held open.
        ``accumulate_valid`` in every cycle); enable setup at the gate on the
        tree stage and at sign-off
      - fixed: +333.0 ps at SS on cts-g3's tree stage; lockstep check
-       passes
+       passes; route-15's sign-off run meets setup on every path
    * - R27
      - medium
      - A gate on the rotator's valid, first and last flags moved the launch
@@ -361,7 +362,7 @@ and swap registers, and a totals bank's read data gate held open.
      - setup from ``accumulate_first`` at SS on the tree stage and at
        sign-off
      - fixed: +29.7 ps at SS on cts-g3's tree stage (+14.9 with the flag
-       gate); sign-off not yet run
+       gate); route-15's sign-off run meets setup on every path
    * - R28
      - minor
      - The Power text did not match the RTL. The flag gate depended on an
@@ -384,7 +385,7 @@ and swap registers, and a totals bank's read data gate held open.
        paths are timed like any other (+261 ps into the lane sum gate's
        enable at the tree stage). The design is unchanged.
      - sign-off timing of the reset register's paths
-     - open
+     - passed (route-15's sign-off run meets setup and hold on every path)
    * - R30
      - high
      - The ring takes the access refusal, the read data and the status word
