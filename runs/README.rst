@@ -340,6 +340,12 @@ its own extraction": on extraction idle is 2.58 mW (9.94%), four channels
 8.45 mW (32.49%) and 16 channels 25.99 mW. Run route-14's finished block gave
 1.56 mW (6.45%), 7.22 mW (29.89%) and 24.15 mW on the same basis.
 
+Release 1.1 (built again from commit 2bdbf13, the same block as route-13) and
+release 1.2 (route-15) are compared unit by unit and branch by branch in
+"Power of release 1.1 and release 1.2 on extraction": idle 2.58 and 1.59 mW,
+four channels 8.45 and 7.19 mW, 16 channels 25.99 and 23.91 mW; the trunk
+above the gates 1.59 and 1.02 mW in every workload.
+
 The bench runs on a core reset swept across a posted state access are recorded
 in "Bench: a core reset across a posted access": on the RTL of commit e6ddd67,
 20 of 60 refused writes ended with access_done and six reads with another
