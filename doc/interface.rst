@@ -528,15 +528,23 @@ bit stays set. After a power-up with both resets, STATUS reads commit_done
 
 EPOCH_STATUS, COUNTS, BURST_TIMING and STATUS bit 8 are copies of the core's
 status word, which the core sends over its handshake again and again. While
-the core runs they lag it by at most ten ring cycles. A value that changes
-just after a word was loaded waits for the next word, which takes two round
-trips of the handshake, about nine ring cycles and a few core cycles.
-EPOCH_STATUS can therefore show the old epoch number for up to ten ring cycles
-after ``epoch_irq`` rises. After a ring reset the copies read 0 until the first
-status word arrives. After a core reset they keep their values, or take the
-one word that the core loaded just before its reset, until the core sends its
-first word after the reset, which it does only once the ring has seen the
-reset.
+the core runs they lag it by at most ten ring cycles, except just after a ring
+reset. A value that changes just after a word was loaded waits for the next
+word, which takes two round trips of the handshake, about nine ring cycles and
+a few core cycles. EPOCH_STATUS can therefore show the old epoch number for up
+to ten ring cycles after ``epoch_irq`` rises.
+
+After a ring reset the copies read 0 until the first status word arrives, at
+the sixth ``ring_clk`` edge after ``ring_rst_n`` rises. The core can have
+loaded that word before or during the reset and held it since, so it can show
+values from before the reset, such as an ``epoch_irq`` that has fallen in the
+meantime. The next word is loaded after the reset and arrives at the twelfth
+edge, and from then on the ten-cycle bound holds again. A rise of
+``ring_rst_n`` close to a ``ring_clk`` edge can be taken one edge later, which
+adds one to both counts. After a core reset the copies keep their values, or
+take the one word that the core loaded just before its reset, until the core
+sends its first word after the reset, which it does only once the ring has
+seen the reset.
 
 Commit
 ------

@@ -959,9 +959,11 @@ Either domain can be reset while the other runs.
        read).
      - ``ring_out_valid`` 0 and ring input ignored, a frame in flight dropped,
        shadow and STATUS at their reset values, status registers read 0 until
-       the next status word arrives. The default commit follows, and shadow
-       writes return busy until it is acknowledged (about 100 to 200 ns).
-       core_reset_seen is not set.
+       the next status word arrives. That word can be one that the core
+       loaded before the reset, so they are current again only from the
+       second word, twelve ring cycles after ``ring_rst_n`` rises. The
+       default commit follows, and shadow writes return busy until it is
+       acknowledged (about 100 to 200 ns). core_reset_seen is not set.
    * - Pending interrupt clear
      - completes after the core leaves reset, without effect
      - may or may not take effect
@@ -1018,7 +1020,8 @@ from ``sync_cell`` (two flops, synchronous reset):
      - epoch number, start epoch, ``epoch_irq``, overrun total, drop total,
        BURST_TIMING fields, loaded whenever request and acknowledge are both
        low and ``core_alive`` is high, so a new word follows every completed
-       transfer, and held until the ring has taken it, through a core reset
+       transfer, and held until the ring has taken it, through a reset of
+       either domain
    * - Core reset state
      - both
      - ``core_alive`` (core to ring) and ``rst_seen`` (ring to core), levels
